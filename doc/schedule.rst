@@ -360,8 +360,8 @@ no result, and the stage feeds a half beat only in merge mode. Each lane
 selects its two operands with registers of its own, loaded at the same edge
 as the mode.
 
-The sum of a half beat is ready three edges after the stage feeds it, one
-for the operand registers and two for the stages of the final adder. Each
+The sum of a half beat is ready five edges after the stage feeds it, one
+for the operand registers and four for the stages of the final adder. Each
 half beat takes one cycle of the adders, so without a stall a beat leaves
 every two cycles. A stalled result-out holds the staged read, the operand
 registers and the final adders together.

@@ -1,7 +1,8 @@
 // FP32 adder
 
 module fab_fp32_add #(
-  // 2, or 3 with a register between the normalize shift and the rounding
+  // 2; 3 with a register between the normalize shift and the rounding; 4
+  // with another between the operand order and the alignment shift
   parameter int STAGES = 2
 ) (
   input  logic        clk,
@@ -78,8 +79,67 @@ module fab_fp32_add #(
   assign small_zero = swap ? zero_a : zero_b;
   assign shift_raw = distance[7:0] ^ {8{swap}};
   assign clamp = small_zero | (shift_raw[7:5] != 3'd0);
-  assign shift = {shift_raw[4:1], shift_raw[0] & ~clamp};
-  assign keep = {~shift_raw[4:1], ~shift_raw[0] & ~clamp};
+
+  // The subtraction and the wrap-around case (see below) depend on the
+  // operands only, so they are formed ahead of the order register
+  logic subtract;
+  logic wrap;
+
+  assign subtract = sign_a ^ sign_b;
+  assign wrap = subtract & (exponent_a == exponent_b) & (fraction_b > fraction_a);
+
+  // Ordered operands, registered here in the four-stage adder
+  logic        order_sign;
+  logic [7:0]  order_exponent;
+  logic [22:0] order_fraction;
+  logic [24:0] order_small;
+  logic [4:0]  order_shift;
+  logic        order_clamp;
+  logic        order_small_zero;
+  logic        order_subtract;
+  logic        order_wrap;
+  logic        order_nan;
+  logic        order_special;
+  logic        order_special_sign;
+  logic        order_both_zero;
+  logic        order_zero_sign;
+
+  if (STAGES == 4) begin : g_order_stage
+    always_ff @(posedge clk) begin
+      order_sign <= large_sign;
+      order_exponent <= large_exponent;
+      order_fraction <= large_fraction;
+      order_small <= small_significand;
+      order_shift <= shift_raw[4:0];
+      order_clamp <= clamp;
+      order_small_zero <= small_zero;
+      order_subtract <= subtract;
+      order_wrap <= wrap;
+      order_nan <= nan;
+      order_special <= special;
+      order_special_sign <= special_sign;
+      order_both_zero <= zero_a & zero_b;
+      order_zero_sign <= sign_a & sign_b;
+    end
+  end else begin : g_order_direct
+    assign order_sign = large_sign;
+    assign order_exponent = large_exponent;
+    assign order_fraction = large_fraction;
+    assign order_small = small_significand;
+    assign order_shift = shift_raw[4:0];
+    assign order_clamp = clamp;
+    assign order_small_zero = small_zero;
+    assign order_subtract = subtract;
+    assign order_wrap = wrap;
+    assign order_nan = nan;
+    assign order_special = special;
+    assign order_special_sign = special_sign;
+    assign order_both_zero = zero_a & zero_b;
+    assign order_zero_sign = sign_a & sign_b;
+  end
+
+  assign shift = {order_shift[4:1], order_shift[0] & ~order_clamp};
+  assign keep = {~order_shift[4:1], ~order_shift[0] & ~order_clamp};
 
   // Align
   logic [23:0] small_upper;
@@ -89,7 +149,7 @@ module fab_fp32_add #(
   logic        lower_zero;
 
   fab_fp32_add_align u_align (
-    .significand(small_significand),
+    .significand(order_small),
     .shift      (shift),
     .keep       (keep),
     .upper      (small_upper),
@@ -97,7 +157,7 @@ module fab_fp32_add #(
     .sticky     (small_sticky)
   );
 
-  assign small_lower = {small_round, (small_sticky | clamp) & ~small_zero};
+  assign small_lower = {small_round, (small_sticky | order_clamp) & ~order_small_zero};
   assign lower_zero = small_lower == 3'd0;
 
   // Add, or subtract as the complement of (~large + small), so the
@@ -106,26 +166,21 @@ module fab_fp32_add #(
   // is the magnitude once its carry-out wraps around, and the fraction
   // compare gives that carry early. The complement is taken after the
   // register.
-  logic        subtract;
-  logic        wrap;
   logic [23:0] total;
   logic        carry;
   logic        invert;
   logic [2:0]  lower;
 
-  assign subtract = sign_a ^ sign_b;
-  assign wrap = subtract & (exponent_a == exponent_b) & (fraction_b > fraction_a);
-
   fab_fp32_add_magnitude u_magnitude (
-    .augend  ({1'b1, large_fraction} ^ {24{subtract}}),
+    .augend  ({1'b1, order_fraction} ^ {24{order_subtract}}),
     .addend  (small_upper),
-    .carry_in(wrap | (subtract & ~lower_zero)),
+    .carry_in(order_wrap | (order_subtract & ~lower_zero)),
     .total   (total),
     .carry   (carry)
   );
 
-  assign invert = subtract & ~wrap;
-  assign lower = subtract ? (3'd0 - small_lower) : small_lower;
+  assign invert = order_subtract & ~order_wrap;
+  assign lower = order_subtract ? (3'd0 - small_lower) : small_lower;
 
   // Stage 1 register. The library's flop has only an inverted output, so a
   // flop holds the complement where its input is formed here and its
@@ -143,15 +198,15 @@ module fab_fp32_add #(
 
   always_ff @(posedge clk) begin
     total_q <= total;
-    carry_n_q <= ~(~subtract & carry);
+    carry_n_q <= ~(~order_subtract & carry);
     lower_n_q <= ~lower;
     invert_q <= invert;
-    exponent_q <= large_exponent;
-    sign_q <= special ? special_sign : large_sign ^ wrap;
-    nan_q <= nan;
-    special_q <= special;
-    both_zero_q <= zero_a & zero_b;
-    zero_sign_q <= sign_a & sign_b;
+    exponent_q <= order_exponent;
+    sign_q <= order_special ? order_special_sign : order_sign ^ order_wrap;
+    nan_q <= order_nan;
+    special_q <= order_special;
+    both_zero_q <= order_both_zero;
+    zero_sign_q <= order_zero_sign;
   end
 
   // Complete the difference
@@ -175,7 +230,7 @@ module fab_fp32_add #(
     .normalized(normalized)
   );
 
-  // Rounding inputs, registered here in the three-stage adder
+  // Rounding inputs, registered here in the three- and four-stage adders
   logic [26:0] round_value;
   logic [4:0]  round_leading;
   logic [7:0]  round_exponent;
@@ -187,7 +242,7 @@ module fab_fp32_add #(
   logic        round_both_zero;
   logic        round_zero_sign;
 
-  if (STAGES == 3) begin : g_round_stage
+  if (STAGES >= 3) begin : g_round_stage
     always_ff @(posedge clk) begin
       round_value <= normalized[26:0];
       round_leading <= leading;

@@ -141,18 +141,12 @@ module fab_dq_stage
   logic         operand_clk;
   logic [127:0] running_next;
   logic [127:0] partial_next;
-  logic         tag0_valid;
-  logic         tag0_upper;
-  logic         tag0_last;
-  logic         tag1_valid;
-  logic         tag1_upper;
-  logic         tag1_last;
-  logic         tag2_valid;
-  logic         tag2_upper;
-  logic         tag2_last;
-  logic         tag3_valid;
-  logic         tag3_upper;
-  logic         tag3_last;
+  // Tag 0 follows a half beat in the operand registers, tags 1 to FINAL_STAGES through the stages
+  // of the merge tree's final adders
+  localparam int FINAL_STAGES = 4;
+  logic [FINAL_STAGES:0] tag_valid;
+  logic [FINAL_STAGES:0] tag_upper;
+  logic [FINAL_STAGES:0] tag_last;
   logic [127:0] lower_sum;
   logic         delivered;
 
@@ -429,38 +423,20 @@ module fab_dq_stage
   // Borrow the final adders of the tree for the merge
   assign merge_select = (stage == STAGE_MERGE);
   assign merge_enable = advance;
-  assign merge_busy = tag0_valid | tag1_valid | tag2_valid | tag3_valid;
+  assign merge_busy = |tag_valid;
 
-  // Track beats through the final adders, which take three stages
+  // Track beats through the final adders, which take four stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag0_valid <= 1'b0;
-      tag0_upper <= 1'b0;
-      tag0_last <= 1'b0;
-      tag1_valid <= 1'b0;
-      tag1_upper <= 1'b0;
-      tag1_last <= 1'b0;
-      tag2_valid <= 1'b0;
-      tag2_upper <= 1'b0;
-      tag2_last <= 1'b0;
-      tag3_valid <= 1'b0;
-      tag3_upper <= 1'b0;
-      tag3_last <= 1'b0;
+      tag_valid <= '0;
+      tag_upper <= '0;
+      tag_last <= '0;
       delivered <= 1'b0;
     end else begin
       if (advance) begin
-        tag0_valid <= feed_lower | feed_upper;
-        tag0_upper <= feed_upper;
-        tag0_last <= feed_upper & (feed_beat == 9'd511);
-        tag1_valid <= tag0_valid;
-        tag1_upper <= tag0_upper;
-        tag1_last <= tag0_last;
-        tag2_valid <= tag1_valid;
-        tag2_upper <= tag1_upper;
-        tag2_last <= tag1_last;
-        tag3_valid <= tag2_valid;
-        tag3_upper <= tag2_upper;
-        tag3_last <= tag2_last;
+        tag_valid <= {tag_valid[FINAL_STAGES-1:0], feed_lower | feed_upper};
+        tag_upper <= {tag_upper[FINAL_STAGES-1:0], feed_upper};
+        tag_last <= {tag_last[FINAL_STAGES-1:0], feed_upper & (feed_beat == 9'd511)};
       end
       if (advance && merge_valid && merge_last) begin
         delivered <= 1'b1;
@@ -472,16 +448,16 @@ module fab_dq_stage
   end
 
   always_ff @(posedge clk) begin
-    if (advance && tag3_valid && !tag3_upper) begin
+    if (advance && tag_valid[FINAL_STAGES] && !tag_upper[FINAL_STAGES]) begin
       lower_sum <= tree_data;
     end
   end
 
   // Offer sum beats to result-out
   assign merge_request = (stage == STAGE_MERGE) & !delivered;
-  assign merge_valid = tag3_valid & tag3_upper;
+  assign merge_valid = tag_valid[FINAL_STAGES] & tag_upper[FINAL_STAGES];
   assign merge_data = {tree_data, lower_sum};
-  assign merge_last = tag3_last;
+  assign merge_last = tag_last[FINAL_STAGES];
 
   // Check one access per macro and cycle
   a_dq0_single: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && !write_macro && read_enable[0]));
@@ -492,6 +468,6 @@ module fab_dq_stage
   a_tree_fill: assert property (@(posedge clk) disable iff (!rst_n) !(tree_valid && stage != STAGE_FILL));
 
   // Check that merge beats reach the final adders only in merge mode
-  a_merge_mode: assert property (@(posedge clk) disable iff (!rst_n) !(tag0_valid && !merge_mode));
+  a_merge_mode: assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[0] && !merge_mode));
 
 endmodule

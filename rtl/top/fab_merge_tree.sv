@@ -18,10 +18,13 @@ module fab_merge_tree (
   output logic          merge_mode
 );
 
-  // The adders take three stages here, and each level's sums pass one register on their way to the
-  // next level, which lies a tile column or more away
-  localparam int ADD_LATENCY = 3;
-  localparam int DEPTH = 3 * ADD_LATENCY + 2;
+  // The pair adders take three stages here, and the quad and final adders four, with a register
+  // after the operand order, since their inputs come from a carry register or the merge's operand
+  // registers some way off. Each level's sums pass one register on their way to the next level,
+  // which lies a tile column or more away.
+  localparam int PAIR_LATENCY = 3;
+  localparam int ADD_LATENCY = 4;
+  localparam int DEPTH = PAIR_LATENCY + 2 * ADD_LATENCY + 2;
   localparam int FINAL_INPUT = DEPTH - ADD_LATENCY;
 
   logic [DEPTH:1] valid_pipe;
@@ -89,7 +92,7 @@ module fab_merge_tree (
     end
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      fab_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
+      fab_fp32_add #(.STAGES(PAIR_LATENCY)) u_add (
         .clk (tree_clk),
         .a   (tile_value[2*pair]),
         .b   (tile_value[2*pair+1]),
