@@ -9,3 +9,5 @@ engine-3,engine,66fad21; tile of tile-4,place,-344.2,-86040.7,20.6,476154,,14112
 engine-4,engine,RTL b417f5a with the place stage of e21b8f4; tile of tile-4,place,-88.1,-10254.4,20.1,406240,,14537.0,90785,spine 54 um: horizontal overflow 0 and all 406240 of it vertical (M3 339680 and M5 64800) over the tile rows; setup repair with SLVT allowed (23.3%) took -191 to -88 ps; LVT repair alone stopped at -190 ps
 tile-5,tile,0f9badf (tile RTL unchanged since),clock tree,23.2,0.0,8.8,,,8032.9,58231,propagated clock on placement parasitics at both corners (hold at FF); insertion 225.8 to 296.4 ps (mean 258.6) and 70.6 ps skew; SLVT 18.9%; a first routing of an earlier tree was stopped after 114 minutes of detailed routing with about 20000 markers in its first pass
 engine-5,engine,04fe7fb; tile of tile-4,place,-108.2,-5730.5,19.8,,,14948.1,91046,three-stage merge adders and an eighth clk chain (8 x 1769 flops); repair -189.9 ps in LVT then -112.0 and -108.2 ps with SLVT (22.1%); the failing endpoints are now the first stage of the merge tree's quad and final adders (-81 and -108 ps) and five others within -21 ps; its global routing had not ended at landing
+tile-6,tile,cc3e37e,clock tree,-11.8,-109.1,8.1,,,8064.0,58560,four-stage option in the shared adder (the tile's adders keep two stages); propagated clock on placement parasitics; global route inside the stage -119.2 ps before and -25.0 ps after repair; insertion 241.9 to 299.9 ps (mean 263.6) and 58.0 ps skew; SLVT 19.3%
+engine-6,engine,cc3e37e; tile of tile-6 (early views),place,10.0,0.0,20.2,390657,,15175.0,91468,four-stage quad and final merge adders; placement parasitics and ideal clocks meet; on the stage's global-route parasitics -223.3 ps (TNS -2.9 ns) at the one-hot Q/dO read picks and the write-group clock gates; overflow M3 308537 and M5 80826 over the tile rows with M7 at 1.3% use
