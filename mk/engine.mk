@@ -71,7 +71,7 @@ engine-chains: engine-global-place
 
 engine-place: engine-chains
 	@$(STAGE) engine-place $(ENGINE)/logs/5_3_place.log \
-	  --in "$(ENGINE)/5_2_scan_chains.odb flow/engine/place.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
+	  --in "$(ENGINE)/5_2_scan_chains.odb flow/engine/place.tcl flow/engine/routing.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
 	  --out "$(ENGINE)/5_place.odb" -- \
 	  $(ENGINE_ENV_EARLY) $(OPENROAD) flow/engine/place.tcl
 	@cat $(ENGINE)/reports/5_place_summary.txt $(ENGINE)/reports/5_place_congestion.txt
@@ -79,14 +79,14 @@ engine-place: engine-chains
 # Clock trees with the memories on the register tree, then setup and hold repair at both corners
 engine-cts: engine-place
 	@$(STAGE) engine-cts $(ENGINE)/logs/6_1_cts.log \
-	  --in "$(ENGINE)/5_place.odb flow/engine/cts.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
+	  --in "$(ENGINE)/5_place.odb flow/engine/cts.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_1_cts.odb" -- \
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/cts.tcl
 	@cat $(ENGINE)/reports/6_1_cts_summary.txt $(ENGINE)/reports/6_1_cts_corners.txt $(ENGINE)/reports/6_1_cts_clock.txt
 
 engine-route: engine-cts
 	@$(STAGE) engine-route $(ENGINE)/logs/6_2_route.log \
-	  --in "$(ENGINE)/6_1_cts.odb flow/engine/route.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
+	  --in "$(ENGINE)/6_1_cts.odb flow/engine/route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_2_route.odb" -- \
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/route.tcl
 	@cat $(ENGINE)/reports/6_2_route.txt $(ENGINE)/reports/6_2_route_corners.txt

@@ -4,12 +4,13 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/engine/settings.tcl
+source flow/engine/routing.tcl
 source flow/engine/timing.tcl
 
 open_engine_corners $build_dir/5_place.odb
 read_constraints $func_sdc
 set_dont_use $flow_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_engine_routing_layers 0
 set_max_transition $max_transition [current_design]
 
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/engine/settings.tcl
+source flow/engine/routing.tcl
 
 open_engine_stage $build_dir/5_2_scan_chains.odb
 read_constraints $func_sdc
@@ -48,7 +49,7 @@ save_stage 5_place
 
 # Estimate routing on the top's signal layers
 # Five extra iterations bound the time: the stock fifty ran for over 30 minutes on run engine-3's overflow.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_engine_routing_layers 0
 tee -file $report_dir/5_place_global_route.log [list global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $report_dir/5_place_congestion.rpt]
 

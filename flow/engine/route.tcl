@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/engine/settings.tcl
+source flow/engine/routing.tcl
 source flow/engine/timing.tcl
 
 open_engine_corners $build_dir/6_1_cts.odb
@@ -12,8 +13,7 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 set_max_transition $max_transition [current_design]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_engine_routing_layers $routing_adjustment
 
 # Route globally, keeping the router's report for the overflow
 pin_access
@@ -53,7 +53,8 @@ repair_antennas -iterations 5
 check_legal route
 
 # Route in detail
-detailed_route -output_drc $report_dir/6_2_route_drc.rpt -droute_end_iter $route_end_iteration \
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed -verbose]} {
   stage_error "detailed routing left nets unrouted"
