@@ -21,7 +21,7 @@ tile-route: tile-cts
 # Filler, then the GDS by KLayout from the final DEF
 tile-final: tile-route
 	@$(STAGE) tile-final $(TILE)/logs/6_final.log \
-	  --in "$(TILE)/6_2_route.odb flow/tile/final.tcl $(TILE_BACKEND_TCL)" \
+	  --in "$(TILE)/6_2_route.odb flow/tile/final.tcl flow/finish/stream.tcl $(TILE_BACKEND_TCL)" \
 	  --out "$(TILE)/6_final.odb $(TILE)/6_final.gds" -- \
 	  $(TILE_ENV) $(OPENROAD) flow/tile/final.tcl
 	@cat $(TILE)/reports/6_final.txt

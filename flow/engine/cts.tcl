@@ -83,6 +83,9 @@ foreach entry $memories {
   puts [format "cts: %s on %s, %.1f um away" $name [$leaf_net getName] [expr {$best / double($dbu)}]]
 }
 
+# Buffer the long wires from the leaf buffers to the memories
+repair_clock_nets
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_constraints $func_sdc
