@@ -2,6 +2,9 @@
 
 .PHONY: tile-cts tile-route tile-final
 
+# Detailed routing passes; empty for the settings' bound
+TILE_ROUTE_END_ITER ?=
+
 TILE_BACKEND_TCL := flow/tile/settings.tcl flow/tile/backend_settings.tcl $(COMMON_TCL)
 
 tile-cts: tile-place
@@ -15,7 +18,7 @@ tile-route: tile-cts
 	@$(STAGE) tile-route $(TILE)/logs/6_2_route.log \
 	  --in "$(TILE)/6_1_cts.odb flow/tile/route.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
 	  --out "$(TILE)/6_2_route.odb" -- \
-	  $(TILE_ENV) $(OPENROAD) flow/tile/route.tcl
+	  $(TILE_ENV) ROUTE_END_ITER=$(TILE_ROUTE_END_ITER) $(OPENROAD) flow/tile/route.tcl
 	@cat $(TILE)/reports/6_2_route.txt $(TILE)/reports/6_2_route_corners.txt
 
 # Filler, then the GDS by KLayout from the final DEF

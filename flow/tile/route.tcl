@@ -35,7 +35,11 @@ report_corners global_route 6_2_global_route "global route parasitics"
 repair_antennas -iterations 5
 check_legal route
 
-# Route in detail
+# Route in detail. ROUTE_END_ITER bounds the passes of a first, unconverged routing: in run tile-6 the
+# first three passes took 30, 35 and 27 minutes and left 27,610, 6,947 and 5,934 markers.
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set route_end_iteration $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed -verbose]} {

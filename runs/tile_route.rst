@@ -1,0 +1,42 @@
+Tile routing
+============
+
+Run tile-6: the tile of commit cc3e37e, from its clock tree (``6_1_cts.odb``:
+58,560 cells, 65.0% of the rows, -11.8 ps setup and +8.1 ps hold on
+placement parasitics) through ``flow/tile/route.tcl`` on M2-M6 with eight
+threads.
+
+Global routing
+--------------
+
+Global routing with an adjustment of 0.25 on M2-M6 ended without overflow in
+69 s (usage M2 57.5%, M3 48.6%, M4 33.3%, M5 21.6%, M6 23.6%; 441,751 um).
+On its parasitics the slow corner read -68.4 ps setup (TNS -2.5 ns) and the
+fast corner -5.1 ps hold, against -25.0 ps and +10.0 ps after the clock
+stage's own global route and repair: a fresh global route differs from the
+one the clock stage repaired on.
+
+Detailed routing, unbounded
+---------------------------
+
+The first passes of detailed routing took 24, 35 and 32 minutes and left
+27,610, 6,947 and 5,934 markers, using up to 19.6 GB. At that rate the 64
+passes of the settings could not end within a working session, and the run
+was stopped in its fourth pass; nothing of it was saved.
+
+Why the tile is hard to route: the placer's utilization, counting the one
+site of padding on each side of every cell and the pin-density adjustment,
+is 80.4% of the core (GPL-0019), so the target density of 0.70 was raised by
+the placer itself (GPL-0302), and the density map of the clock-tree database
+shows the rows along the north edge, where all 795 signal pins stand, and a
+band at three quarters of the width as the densest. A lower target density
+cannot be given without a larger core or less padding; the next step is the
+marker types of a bounded run, then the tile's size or padding.
+
+Detailed routing, bounded
+-------------------------
+
+A second run bounds detailed routing to four passes (``TILE_ROUTE_END_ITER``
+of ``mk/tile_backend.mk``, twelve threads), so that the routed tile, its GDS
+and its views reach sign-off for a first verdict with the markers that
+remain.
