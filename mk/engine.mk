@@ -79,7 +79,7 @@ engine-place: engine-chains
 # Clock trees with the memories on the register tree, then setup and hold repair at both corners
 engine-cts: engine-place
 	@$(STAGE) engine-cts $(ENGINE)/logs/6_1_cts.log \
-	  --in "$(ENGINE)/5_place.odb flow/engine/cts.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
+	  --in "$(ENGINE)/5_place.odb flow/engine/cts.tcl flow/engine/clock_trunk.tcl flow/engine/clocks.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_1_cts.odb" -- \
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/cts.tcl
 	@cat $(ENGINE)/reports/6_1_cts_summary.txt $(ENGINE)/reports/6_1_cts_corners.txt $(ENGINE)/reports/6_1_cts_clock.txt

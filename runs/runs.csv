@@ -11,3 +11,5 @@ tile-5,tile,0f9badf (tile RTL unchanged since),clock tree,23.2,0.0,8.8,,,8032.9,
 engine-5,engine,04fe7fb; tile of tile-4,place,-108.2,-5730.5,19.8,,,14948.1,91046,three-stage merge adders and an eighth clk chain (8 x 1769 flops); repair -189.9 ps in LVT then -112.0 and -108.2 ps with SLVT (22.1%); the failing endpoints are now the first stage of the merge tree's quad and final adders (-81 and -108 ps) and five others within -21 ps; its global routing had not ended at landing
 tile-6,tile,cc3e37e,clock tree,-11.8,-109.1,8.1,,,8064.0,58560,four-stage option in the shared adder (the tile's adders keep two stages); propagated clock on placement parasitics; global route inside the stage -119.2 ps before and -25.0 ps after repair; insertion 241.9 to 299.9 ps (mean 263.6) and 58.0 ps skew; SLVT 19.3%
 engine-6,engine,cc3e37e; tile of tile-6 (early views),place,10.0,0.0,20.2,390657,,15175.0,91468,four-stage quad and final merge adders; placement parasitics and ideal clocks meet; on the stage's global-route parasitics -223.3 ps (TNS -2.9 ns) at the one-hot Q/dO read picks and the write-group clock gates; overflow M3 308537 and M5 80826 over the tile rows with M7 at 1.3% use
+engine-7,engine,cc3e37e; views of tile-6's clock-tree database,clock tree,,,,,,,,first run of the engine's clock stage (builder's tree from the port; memories re-hung on the register tree): register arrivals 620 to 1413 ps (spread 793) with a 311 ps port-to-root wire and delay-buffer chains; hold repair inserted 24253 buffers and stopped at the buffer limit (RSZ-0060); runs/engine_clock.rst
+engine-8,engine,cc3e37e; views of tile-6's clock-tree database,clock tree,-389.4,-47634.5,-24.7,,,17675.1,115920,own trunk and spine branches with the tiles tapped 233 ps early; clock gates split at 100 um and placed at their registers; own balancing (1261 buffers); register arrivals 580 to 877 ps; hold repair 481 buffers; worst setup is rst_n into its synchronizer (the port budget counts from the mean clock arrival); fast-corner hold -24.7 ps; runs/engine_clock.rst

@@ -91,12 +91,21 @@ set max_wire_length 200
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set flow_dont_use_slvt {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R}
 
-# Clock trees: SLVT BUFx12 on the upper layers, estimated at M5's resistance; the memories hang on the register tree
+# Clock trees: a BUFx24 trunk and spine branches, SLVT BUFx12 below, estimated at M6's resistance; the memories hang on the register trees
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_wire_layer M5
+set clock_wire_layer M6
 set clock_layers M4-M7
 set memory_clock_pin clk
+set clock_trunk_step 110
+set clock_buffer_distance 100
+set clock_gate_span 100
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_cluster_size 2
+set clock_gate_cluster_diameter 40
+set clock_balance_quantile 0.97
+set clock_balance_tolerance 12
+set clock_balance_step 22
 
 # Repair margins in ps and the utilization bound
 set setup_margin 0

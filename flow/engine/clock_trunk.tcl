@@ -1,0 +1,390 @@
+# Engine clock trunk, gates and balance
+
+# Return the centre of the spine: midway between the tile rows, over the mean of the tiles' clock pins
+proc spine_centre {} {
+  global tile_master
+  set south_top {}
+  set north_bottom {}
+  set pin_x {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend pin_x $x
+    if {$y < [expr {([$box yMin] + [$box yMax]) / 2}]} {
+      lappend north_bottom [$box yMin]
+    } else {
+      lappend south_top [$box yMax]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set y [expr {([tcl::mathfunc::max {*}$south_top] + [tcl::mathfunc::min {*}$north_bottom]) / 2}]
+  return [list $x $y]
+}
+
+# Return the macro whose box, grown by a margin, holds a point, or an empty string
+proc macro_at {x y margin} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Move a point out of any macro to the nearest edge of its grown box
+proc off_macros {x y margin} {
+  set inst [macro_at $x $y $margin]
+  if {$inst eq ""} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set choices [list \
+    [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+    [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
+    [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+    [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
+  lassign [lindex [lsort -real -index 0 $choices] 0] distance x y
+  return [list $x $y]
+}
+
+# Place each clock gate of a clock at the centre of its registers
+# The placer puts each gate by its enable logic, up to 380 um from the centre of its registers, and the
+# tree below a gate starts at the gate.
+proc place_clock_gates {clock_port} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] * 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ne $clock_port} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [off_macros $x $y $margin] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved
+  }
+  puts "clock trunk: $moved clock gates of $clock_port placed at their registers' centre"
+}
+
+# Build a chain of buffers from a clock port through points in um and return the net at its end
+# The port's loads move to the last buffer.
+proc build_clock_trunk {port_name master_name points} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [[$block findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set name ${port_name}_trunk_$index
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net $out
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock trunk: $index buffers from $port_name to [$net getName]"
+  return $net
+}
+
+# Return points every step um or less along a path of corners in um
+proc points_along {corners step} {
+  set points [list [lindex $corners 0]]
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / double($step))))}]
+    for {set i 1} {$i <= $count} {incr i} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $i / double($count)}] [expr {$y0 + ($y1 - $y0) * $i / double($count)}]]
+    }
+  }
+  return $points
+}
+
+# Split a clock gate whose registers spread over more than span um into copies, each at the centre of
+# its share of the registers along the longer side
+# One gate drives the merge tree's 4,240 registers along the whole spine, and the tree below that single
+# ICGx1 was ten buffers deep.
+proc split_clock_gate {inst span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
+  set width [expr {[lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]}]
+  set height [expr {[lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]}]
+  set count [expr {int(ceil(max($width, $height) / double($span * $dbu)))}]
+  if {$count < 2} {
+    return 0
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set share [expr {int(ceil([llength $sinks] / double($count)))}]
+  for {set part 1} {$part < $count} {incr part} {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$part"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set out [odb::dbNet_create $block "[$net getName]_$part"]
+    $out setSigType CLOCK
+    [$copy findITerm GCLK] connect $out
+    foreach sink [lrange $sinks [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+  }
+  return $count
+}
+
+# Split the wide clock gates of a clock
+proc split_clock_gates {clock_port span} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq $clock_port} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set count [split_clock_gate $inst $span]
+    if {$count} {
+      puts "clock trunk: [$inst getName] split into $count"
+    }
+  }
+}
+
+# Give every clock gate of a clock one master
+# An ICGx1 behind a shared leaf took 100 to 290 ps. ICGx2, with two gates to a leaf, brought the
+# balanced target 73 ps earlier.
+proc size_clock_gates {clock_port master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq $clock_port} {
+      $inst swapMaster $master
+    }
+  }
+}
+
+# Tell whether an instance is a buffer or inverter of the clock tree
+proc tree_cell {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Put a chain of buffers between a net and some of its loads
+proc delay_loads {net loads count master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  if {!$found} {
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set name clkdelay_[incr ::clock_delay_count]
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net $out
+  }
+}
+set ::clock_delay_count 0
+
+# Return the late arrival at the slow corner of an instance pin
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Return the tree cells, tiles and memories below a net in breadth-first order, each as {instance input
+# parent}, macros with their arrival, tiles counted at their flops, and note the latest register on each net
+proc tree_cells_below {net tile_delay} {
+  global tile_master net_latest
+  set net_latest [dict create]
+  set cells {}
+  set queue [list [list $net ""]]
+  set next 0
+  while {$next < [llength $queue]} {
+    lassign [lindex $queue $next] net parent
+    incr next
+    if {[dict exists $net_latest [$net getName]]} continue
+    set latest -1e9
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[tree_cell $inst] || [string match ICG* $master]} {
+        lappend cells [list $inst $iterm $parent]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] $inst]
+          }
+        }
+      } elseif {[[$inst getMaster] isBlock]} {
+        set arrival [pin_arrival $iterm]
+        if {$master eq $tile_master} {
+          set arrival [expr {$arrival + $tile_delay}]
+        }
+        lappend cells [list $inst $iterm $parent $arrival]
+        lappend ::sink_arrivals $arrival
+      } else {
+        set arrival [pin_arrival $iterm]
+        set latest [expr {max($latest, $arrival)}]
+        lappend ::sink_arrivals $arrival
+      }
+    }
+    dict set net_latest [$net getName] $latest
+  }
+  return $cells
+}
+
+# Delay the early branches of a clock tree to a common target, each as high in the tree as it can go
+# The target is a quantile of the registers' arrivals. A tile counts at its flops, its pin plus its
+# insertion delay, and tiles and memories can be delayed at their own pins. Each pass adds buffers
+# for the gap left, at step ps a buffer.
+proc balance_clock_tree {net tile_delay quantile tolerance step master} {
+  global net_latest
+  set target ""
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set ::sink_arrivals {}
+    set cells [tree_cells_below $net $tile_delay]
+    set sorted [lsort -real $::sink_arrivals]
+    if {$target eq ""} {
+      set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+    }
+
+    # Find the latest sink below each cell, from the leaves up
+    set latest [dict create]
+    foreach cell [lreverse $cells] {
+      lassign $cell inst iterm parent tile_arrival
+      set value -1e9
+      if {$tile_arrival ne ""} {
+        set value $tile_arrival
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set value [expr {max($value, [dict get $net_latest [[$output getNet] getName]])}]
+          }
+        }
+      }
+      if {[dict exists $latest [$inst getName]]} {
+        set value [expr {max($value, [dict get $latest [$inst getName]])}]
+      }
+      dict set latest [$inst getName] $value
+      if {$parent ne ""} {
+        set name [$parent getName]
+        if {![dict exists $latest $name] || [dict get $latest $name] < $value} {
+          dict set latest $name $value
+        }
+      }
+    }
+
+    # Delay each cell by what its ancestors leave of its gap, from the root down
+    set added_below [dict create]
+    set plan {}
+    foreach cell $cells {
+      lassign $cell inst iterm parent
+      set added 0
+      if {$parent ne ""} {
+        set added [dict get $added_below [$parent getName]]
+      }
+      set slack [expr {$target - [dict get $latest [$inst getName]] - $added}]
+      set count 0
+      if {$slack > $tolerance && [dict get $latest [$inst getName]] > 0} {
+        set count [expr {int(floor(($slack - $tolerance) / $step)) + 1}]
+        lappend plan [list [$iterm getNet] $iterm $count]
+      }
+      dict set added_below [$inst getName] [expr {$added + $count * $step}]
+    }
+    set added 0
+    foreach entry $plan {
+      lassign $entry load_net iterm count
+      delay_loads $load_net [list $iterm] $count $master
+      incr added $count
+    }
+    puts [format "clock balance: pass %d, sinks %.1f to %.1f ps, target %.1f ps, %d buffers at %d points" \
+      $pass [lindex $sorted 0] [lindex $sorted end] $target $added [llength $plan]]
+    if {!$added} break
+  }
+}
+
+# Return the mean of a tile's shortest and longest clock tree paths from its Liberty view, in ps
+proc tile_insertion_delay {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      stage_error "no $kind in $liberty"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Put a buffer at a point in um on a net and return the net that it drives
+proc clock_buffer_at {net master_name x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
+# Move loads from their net to another
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
