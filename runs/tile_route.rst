@@ -36,7 +36,25 @@ marker types of a bounded run, then the tile's size or padding.
 Detailed routing, bounded
 -------------------------
 
-A second run bounds detailed routing to four passes (``TILE_ROUTE_END_ITER``
-of ``mk/tile_backend.mk``, twelve threads), so that the routed tile, its GDS
-and its views reach sign-off for a first verdict with the markers that
-remain.
+A second run bounded detailed routing (``TILE_ROUTE_END_ITER=4`` of
+``mk/tile_backend.mk``, which the router runs as five passes, 0 to 4; twelve
+threads), so that the routed tile, its GDS and its views reach sign-off for
+a first verdict with the markers that remain. Its passes left 27,610, 6,947,
+5,934, 361 and 51 markers: the fourth and fifth passes, which the unbounded
+run never reached, did most of the work, so a bound near ten passes should
+converge. The stage took 114 minutes.
+
+The 51 markers: 30 metal spacing, 11 shorts, 8 end-of-line keep-out, one
+cut spacing and one end-of-line spacing. On extracted parasitics the slow
+corner reads -88.7 ps setup (TNS -4.75 ns) and +21.3 ps hold, the fast
+corner +110.2 ps setup and -7.9 ps hold. The clock reaches the flops in
+216.2 to 299.2 ps (mean 240.8 ps, 83.0 ps skew). The stage-slack table
+(``make stage-slack-tile``) spreads 153.2 ps over stages 1 to 13 against
+90 ps, with the lane selects (stage 0, -100.5 ps, from the ``in_seg`` port)
+and the dot path's exponent maximum (stage 1, -76.1 ps) the worst. Report
+excerpts: ``runs/excerpts/tile_6_route.txt``.
+
+The routing congestion of the finished tile (``doc/tile_routed_congestion.png``,
+``PICTURE_MAP="Routing Congestion"`` with ``flow/engine/picture.tcl``) is
+highest over the north-west two thirds of the upper half, toward the pin
+edge, where the placer's density map was highest too.

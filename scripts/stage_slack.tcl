@@ -3,7 +3,9 @@
 # Stage k holds the registers that take an issue at edge E + k, where E is
 # the edge at which the issue enters the input registers.
 
-# Register name patterns (regular expressions on the instance name). A
+# Register name patterns (regular expressions on the instance name). In the two-stage adder the
+# first stage's sign and special flags may take the names of the rounding inputs they feed, and the
+# output register its own name or the output's. A
 # register takes the name of the port it drives: the softmax's stage-12 P
 # register is probability_13 in the netlist.
 set stage_patterns {
@@ -30,10 +32,11 @@ set stage_patterns {
     {^u_accumulator/running_5(\[|\$)}
   }
   6 {
-    {^u_accumulator/u_add/[a-z_]+_q(\[|\$)}
+    {^u_accumulator/u_add/(both_zero|carry_n|exponent|invert|lower_n|nan|total|sign|special|zero_sign)_q(\[|\$)}
+    {^u_accumulator/u_add/round_[a-z_]+(\[|\$)}
   }
   7 {
-    {^u_accumulator/u_add/sum(\[|\$)}
+    {^u_accumulator/u_add/sum(_n_q)?(\[|\$)}
     {^u_softmax/factor_7(\[|\$)}
   }
   8 {
@@ -44,10 +47,11 @@ set stage_patterns {
     {^u_softmax/u_multiply/product(\[|\$)}
   }
   10 {
-    {^u_softmax/u_subtract/[a-z_]+_q(\[|\$)}
+    {^u_softmax/u_subtract/(both_zero|carry_n|exponent|invert|lower_n|nan|total|sign|special|zero_sign)_q(\[|\$)}
+    {^u_softmax/u_subtract/round_[a-z_]+(\[|\$)}
   }
   11 {
-    {^u_softmax/u_subtract/sum(\[|\$)}
+    {^u_softmax/u_subtract/sum(_n_q)?(\[|\$)}
   }
   12 {
     {^u_softmax/[a-z_]+_12(\[|\$)}

@@ -2,17 +2,23 @@
 
 read_db $::env(PICTURE_DB)
 
-# Show macros, blockages, pins and the cell density, without rows, tracks and metal
+# The heat map to show: placement density unless PICTURE_MAP names another (e.g. "Routing Congestion")
+set heat_map "Placement Density"
+if {[info exists ::env(PICTURE_MAP)]} {
+  set heat_map $::env(PICTURE_MAP)
+}
+
+# Show macros, blockages, pins and the heat map, without rows, tracks and metal
 set failed [catch {
-  foreach {item visible} {
-    Layers/* false
-    Tracks/* false
-    Misc/* false
-    Instances/* true
-    Instances/Physical/* false
-    Blockages/* true
-    "Heat Maps/Placement Density" true
-  } {
+  foreach {item visible} [list \
+    Layers/* false \
+    Tracks/* false \
+    Misc/* false \
+    Instances/* true \
+    Instances/Physical/* false \
+    Blockages/* true \
+    "Heat Maps/$heat_map" true \
+  ] {
     gui::set_display_controls $item visible $visible
   }
   # Give the die as the area, since a window that was never shown has no size
