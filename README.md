@@ -9,39 +9,42 @@ identical tiles (`fab_tile`, 16 BF16 lanes each) under a top level
 (`fab_engine`) with 25 SRAM macros, an ordered dQ merge and an AHB-Lite
 register block.
 
-![Engine after placement, run engine-4: cell density over the tiles (large
+![Engine after placement, run engine-6: cell density over the tiles (large
 blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
 ## Status
 
 Each figure names the run or check that made it (`runs/runs.csv`, with a
 record of each run in `runs/`). The testbench, coverage and mutant figures
-come from commit 12d1db0, the implementation figures from the runs named.
-No level is routed yet, so nothing is signed off: the slacks below are at
-placement, and at the tile's clock tree.
+come from commit cc3e37e, the implementation figures from the runs named.
+No level is signed off: the tile is routed, with markers left from a
+bounded detailed routing, and has its GDS, views and a first full sign-off
+verdict; the engine is placed and has a first clock tree (see Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock at SS with 5% OCV, 27 ps uncertainty, tile | 909 ps | +23.2 ps worst setup slack, TNS 0, hold +8.8 ps at FF, propagated clock | run tile-5, clock tree, placement parasitics |
-| Same, engine | 909 ps, placed within about -45 ps | -108.2 ps worst setup slack, TNS -5.7 ns, ideal clocks (run engine-4 on the RTL before: -88.1 ps, TNS -10.3 ns); open | run engine-5, placed (`runs/engine_spine.rst`) |
+| Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +10.0 ps worst setup slack, TNS 0, hold +20.2 ps, placement parasitics and ideal clocks; -30.9 ps (TNS -0.25 ns) on global-route parasitics | run engine-6 (`runs/engine_spine.rst`, `runs/engine_routing.rst`) |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics | run tile-6, routed |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
-| Testbench runs | all pass | 12 of 12 (29.1 s of simulation) | `signoff run signoff/engine.toml --only design,bench` |
+| Testbench runs | all pass | 12 of 12 | `signoff run signoff/engine.toml --only design,bench` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 | `--only mutants` on both levels |
 | Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.4% | `--only coverage` on both levels |
 | Lanes per tile | 12 to 24 | 16 | first synthesis, plan page |
-| Tile latency, same in every tile and phase | at most 13 cycles | 13 in all 40 tile and phase pairs | `make tile-latency` |
-| Tile shape and starting utilization | 1.5:1 at 60% | 137.32 x 91.53 um, 59.9% | run tile-4, `make check-targets-tile` |
+| Tile latency, same in every tile and phase | at most 13 cycles | 13 in all 40 tile and phase pairs (commit 12d1db0; the tile's RTL has not changed since but for the adder's unused four-stage option) | `make tile-latency` |
+| Tile shape and starting utilization | 1.5:1 at 60% | 137.32 x 91.53 um, 59.5% at placement | run tile-6 |
 | Tile signal pins on the spine-facing edge | all | 795 of 795 on the north edge | `make check-targets-tile` |
-| Top channels between tiles | at most 12 um | 10.71 to 10.85 um | runs engine-4 and engine-5, floorplan report |
-| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,678 at most; top 8 x 1,769 on clk and 1 x 105 on hclk | run tile-4; run engine-5, chain report |
-| SLVT share | at most 28% | tile 18.9%; engine 22.1% | runs tile-5 and engine-5 |
-| Tile cells (size check) | 72,000 logic cells | 53,273 placed, 58,231 with the clock tree and hold buffers | runs tile-4 and tile-5 |
-| Top cells (size check) | 60,000 logic cells | 69,529 (76,131 with buffers) | `--only size` on the synthesis of commit 04fe7fb; open |
-| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 258.6 ps mean insertion, 70.6 ps skew | run tile-5 |
-| Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | not measured: no engine clock tree yet | `make flat-timing` (written, run on placed data only) |
+| Top channels between tiles | at most 12 um | 10.71 to 10.85 um | runs engine-4 to engine-6, floorplan report |
+| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,678 at most; top 8 x 1,876 at most on clk and 1 x 105 on hclk | runs tile-4 and engine-6, chain reports |
+| SLVT share | at most 28% | tile 19.3%; engine 19.7% | runs tile-6 and engine-6 |
+| Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
+| Top cells (size check) | 60,000 logic cells | 71,193 (77,791 with buffers) | `--only size` on the synthesis of commit cc3e37e; open |
+| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics | run tile-6, routed |
+| Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | not met: register arrivals 580 to 877 ps with the tile pins 240 ps earlier, on tile views of its clock-tree database (620 to 1,413 ps before the own trunk) | runs engine-7 and engine-8, `runs/engine_clock.rst`; open |
+| Engine global routing overflow | 0 | 6,578 on the placed engine (was 390,657 before the router's layer range reached M8) | `runs/engine_routing.rst` |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | not analyzed yet | |
-| Routing, DRC, LVS, hold after routing | clean | not routed yet | |
+| Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine not routed | run tile-6, full `signoff run signoff/tile.toml` |
+| Full sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; gatesim, routing, lvs, slack (-100.5 ps setup at SS), clocks, electrical fail, all in `signoff/pending` | run tile-6 (commit f076ee2) |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -62,42 +65,55 @@ are estimates.
 - Constraints of both levels in both modes; early sign-off of both levels;
   the functional-mode cut of the scan ports rests on a structural proof
   (`make scan-cut-proof`).
-- Tile flow through its clock tree, with a database saved at each stage;
-  engine flow through placement, with the spine widened to 54 um after the
-  first global routing (`runs/engine_spine.rst`).
+- The engine placed on its floorplan within the placement aim: run engine-6
+  (RTL cc3e37e, four-stage quad and final adders in the merge tree) at
+  +10.0 ps on placement parasitics and -30.9 ps on global-route parasitics.
+- Global routing of the engine over the tile rows: the router blocked M7
+  over the tiles while M7 was the top of its range; the range now reaches M8
+  at zero capacity (`runs/engine_routing.rst`).
+- Tile flow to GDS with a database saved at each stage: run tile-6 routed
+  with detailed routing bounded to five passes, filled, streamed out, its
+  LEF and its slow, typical and fast Liberty written a corner to a session,
+  and a first full `signoff run` on it (verdicts under Open).
+- Engine flow through placement, and a clock stage that runs end to end
+  (own trunk from the southwest port, tiles tapped early by their insertion
+  delay, clock gates at their registers, own balancing); the engine's
+  finishing stage tried on an earlier database.
 - Checks of the project's own: four-state reset simulation
   (`tests/four_state/run.sh`), floorplan and scan targets
   (`scripts/check_targets.tcl`), scan shift through every chain
   (`make scan-shift-tile`, `scan-shift-engine`), tile latency
   (`make tile-latency`), SLVT share and register loads
   (`make cell-checks-tile`, `cell-checks-engine`), stage slack
-  (`make stage-slack-tile`) and flat timing (`make flat-timing`). Those that
-  need a routed level have run on placed data only.
+  (`make stage-slack-tile`) and flat timing (`make flat-timing`). On the
+  routed tile: SLVT 19.3% and at most 19 loads a register (pass), stage
+  spread 153.2 ps (fails, listed). Flat timing waits for a routed engine.
 
 ### Open
 
-- The engine's placed timing: run engine-5 (three-stage merge adders,
-  write groups loaded from a register, wire-length repair, an eighth scan
-  chain) reached -108.2 ps, TNS -5.7 ns, against the aim of about -45 ps.
-  Its failing endpoints are the first stage of the merge tree's quad and
-  final adders (-81 and -108 ps); all others are within -21 ps.
-- The top's cell count against the size bar (69,529 against 60,000).
-- Global routing of the placed engine overflows over the tile rows only
-  (run engine-4: 406,240, all vertical on M3 and M5, with M7 at 1% use);
-  the spine and bands are clear. The router does not take the tile
-  crossings up to M7; this is the first item before the engine's routing.
-- The tile's routing: a first detailed routing was stopped after 114 minutes
-  with about 20,000 markers in its first pass; the clock tree was rebuilt
-  and routing ran again; that run had not finished at this landing.
-- Clock trees of the engine (DR-8: the tiles tapped earlier by their
-  views' insertion delay, written in `flow/engine/cts.tcl`), routing, GDS and
-  full sign-off of both levels; the hand-off views (`make handoff`).
+- The tile's routing is not clean: detailed routing bounded to five passes
+  left 51 markers (run tile-6; the fourth and fifth passes took the count
+  from 5,934 to 51, so a bound near ten passes should converge), and the
+  routing is densest toward the pin edge, where the placer's padded
+  utilization of 80.4% of the core shows (`runs/tile_route.rst`). Its full
+  sign-off fails gatesim, routing, lvs, slack, clocks and electrical, each
+  in `signoff/pending`; the gate-level runs stop on an engine assertion that
+  fires before the first reset when the registers start random or all ones.
+  The stage-slack table after routing spreads 153.2 ps against 90 ps.
+- The engine's clock tree (run engine-8, `runs/engine_clock.rst`): register
+  arrivals 580 to 877 ps with tile pins 240 ps earlier, against 600 ps of
+  flat insertion; after repair -389.4 ps setup (the `rst_n` port budget,
+  which counts from the mean clock arrival) and -24.7 ps hold at FF. It ran
+  on tile views from the tile's clock-tree database, since no routed tile
+  existed; no equivalence check has run on its split clock gates.
+- The engine's routing, GDS and full sign-off; the hand-off views
+  (`make handoff`); flat timing and the 24-load check after routing.
+- The top's cell count against the size bar (71,193 against 60,000).
 - Mutant survivors judged equivalent at the ports: the tile's `out_acc`
   reset value (a tile port that no engine port shows), and at the engine the
   broadcast-source clock-gate reset term and tile 0's `last[10]` stuck at 1.
-- Stage balance of the tile after routing (192 ps spread at global
-  placement against 90 ps), the 24-load check and flat timing after
-  routing, and RTL freeze.
+- RTL freeze: not declared; the assertions' start before the first reset
+  (gate-level runs) and the tile's stage balance call for RTL changes first.
 
 ## Using the repository
 
