@@ -6,8 +6,13 @@ something. Setup slacks are at the slow corner with 5% OCV and the
 specification's uncertainty, on placement parasitics: with ideal clocks up
 to placement, with the propagated clock after the clock tree, where hold is
 at the fast corner. The overflow column is the global router's total on
-placed runs. The DRC column stays empty until a level is routed. A cell
-count marked "(synthesis)" is the synthesized netlist's.
+placed runs. On routed runs the slacks are on extracted parasitics and the
+DRC column holds the router's markers. A cell count marked "(synthesis)" is
+the synthesized netlist's.
+
+``signoff.csv`` holds the figures of the last full sign-off run of each
+level, written by ``signoff run --record``; ``excerpts/`` keeps short
+excerpts of a run's reports.
 
 The records below say what each run showed and what followed.
 
@@ -17,3 +22,6 @@ The records below say what each run showed and what followed.
    engine_first_place
    engine_size
    engine_spine
+   engine_routing
+   engine_clock
+   tile_route

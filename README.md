@@ -134,4 +134,6 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 | `signoff run signoff/engine.toml` | Sign-off of the engine (needs a routed database; `-D engine_build=` and `-D tile_views=` point it at other folders) |
 
 Build results go to `build/`, which no commit holds; `make` rebuilds them
-from the committed files.
+from the committed files. `TILE_ROUTE_END_ITER=N` bounds the tile's detailed
+routing to passes 0 to N (run tile-6 used 4); left empty, the settings'
+bound of 64 holds.
