@@ -44,7 +44,7 @@ verdict; the engine is placed and has a first clock tree (see Open).
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | not analyzed yet | |
 | Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine not routed | run tile-6, full `signoff run signoff/tile.toml` |
-| Full sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; gatesim, routing, lvs, slack (-100.5 ps setup at SS), clocks, electrical fail, all in `signoff/pending` | run tile-6 (commit f076ee2) |
+| Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; gatesim, routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending` | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
