@@ -99,12 +99,14 @@ set_input_delay {*}$compute -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # rst_n asserts the reset synchronizers of both domains asynchronously and only their second stage releases it,
-# so its paths are bounded to one compute clock period instead of timed against either clock.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# so its paths are bounded to one compute clock period instead of timed against either clock. The bound counts
+# the clock latency at both ends, as the port's budget counts from the clock as the registers see it.
+set_max_delay 909 -from [get_ports rst_n]
 # Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts the reset synchronizers of both domains asynchronously; its paths are bounded to one fabric clock period.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+# hresetn asserts the reset synchronizers of both domains asynchronously; its paths are bounded to one fabric clock
+# period, with the clock latency counted at both ends as for rst_n.
+set_max_delay 2000 -from [get_ports hresetn]
 # Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
 set_false_path -hold -from [get_ports hresetn]
 

@@ -68,12 +68,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # Resets
 # rst_n asserts the reset synchronizers of both domains asynchronously and only their second stage releases it,
-# so its paths are bounded to one shift clock period instead of timed against either clock.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+# so its paths are bounded to one shift clock period instead of timed against either clock, with the clock
+# latency counted at both ends as the port budgets count it.
+set_max_delay 5000 -from [get_ports rst_n]
 # Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
 set_false_path -hold -from [get_ports rst_n]
 # hresetn asserts the reset synchronizers of both domains asynchronously and only their second stage releases it.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay 5000 -from [get_ports hresetn]
 # Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
 set_false_path -hold -from [get_ports hresetn]
 

@@ -347,10 +347,14 @@ Each exception stands in the SDC with its reason directly above it.
        relation, and the bound of one compute period (909 ps, 5,000 ps in
        shift) keeps the bits of a held word together.
    * - engine
-     - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
-       from ``rst_n`` (909 ps) and ``hresetn`` (2,000 ps)
+     - ``set_max_delay`` and ``set_false_path -hold`` from ``rst_n``
+       (909 ps) and ``hresetn`` (2,000 ps)
      - Each raw reset asserts the reset synchronizers of both domains
-       asynchronously, and only the synchronizers release it.
+       asynchronously, and only the synchronizers release it. The bound
+       counts the clock latency at both ends, since the port's input delay
+       counts from the mean register clock arrival; without the capture
+       latency it would pass only while that arrival stayed under about
+       420 ps.
 
 The tile has one clock and needs no other exception.
 

@@ -84,6 +84,11 @@ module fab_engine
   localparam int ENABLE_COPIES = 4;
 
   logic [RESET_COPIES-1:0]  compute_rst_n;
+
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!compute_rst_n[RESET_LOADER]) checks_on <= 1'b1;
   logic [ENABLE_COPIES-1:0] compute_port_enable;
   logic fabric_rst_n;
   logic fabric_port_enable;
@@ -598,7 +603,7 @@ module fab_engine
     assign qd_addr[QD] = write_qd_we[QD] ? write_addr[g] : qd_read_address;
     assign qd_wdata[QD] = write_data[g];
 
-    a_qd_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER]) !(qd_read_hit[QD] && write_qd_we[QD]));
+    a_qd_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER] || !checks_on) !(qd_read_hit[QD] && write_qd_we[QD]));
   end
 
   fab_sram_256x256 u_sram_qrow0 (
@@ -711,7 +716,7 @@ module fab_engine
     assign kv_ce[t] = kv_read | write_kv_we[t];
     assign kv_addr[t] = write_kv_we[t] ? write_addr[t][5:0] : kv_read_address;
 
-    a_kv_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER]) !(kv_read && write_kv_we[t]));
+    a_kv_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER] || !checks_on) !(kv_read && write_kv_we[t]));
   end
 
   fab_sram_64x256 u_sram_kv0 (
@@ -817,7 +822,7 @@ module fab_engine
   assign ld_ce = ld_read | write_ld_we;
   assign ld_addr = write_ld_we ? write_ld_addr : ld_read_address;
 
-  a_ld_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER]) !(ld_read && write_ld_we));
+  a_ld_single: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_LOADER] || !checks_on) !(ld_read && write_ld_we));
 
   fab_sram_128x64 u_sram_ld (
     .clk   (clk),

@@ -46,6 +46,11 @@ module fab_acc_access (
   output logic             dk_owed
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   // Preload requests
@@ -302,15 +307,15 @@ module fab_acc_access (
   end
 
   // One access per memory and cycle
-  a_dv_single: assert property (@(posedge clk) disable iff (!rst_n) !(dv_write && dv_preload));
-  a_dk_single: assert property (@(posedge clk) disable iff (!rst_n) !(dk_write && dk_preload));
+  a_dv_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(dv_write && dv_preload));
+  a_dk_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(dk_write && dk_preload));
 
   // Unsent blocks are never overwritten or reused
-  a_dv_kept: assert property (@(posedge clk) disable iff (!rst_n) !((dv_write || dv_preload) && dv_owed));
-  a_dk_kept: assert property (@(posedge clk) disable iff (!rst_n) !((dk_write || dk_preload) && dk_owed));
-  a_block_end: assert property (@(posedge clk) disable iff (!rst_n) !(write_block_end && (dv_owed || dk_owed || stream_active)));
+  a_dv_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dv_write || dv_preload) && dv_owed));
+  a_dk_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dk_write || dk_preload) && dk_owed));
+  a_block_end: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_block_end && (dv_owed || dk_owed || stream_active)));
 
   // The queue never overflows
-  a_queue: assert property (@(posedge clk) disable iff (!rst_n) !(read_return && head_valid && tail_valid && !accept));
+  a_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_return && head_valid && tail_valid && !accept));
 
 endmodule

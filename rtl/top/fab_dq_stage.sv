@@ -66,6 +66,11 @@ module fab_dq_stage
   input  logic [255:0] dq1_rdata
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   localparam int BEATS = 512;
   localparam logic [31:0] NEGATIVE_ZERO = 32'h80000000;
 
@@ -460,14 +465,14 @@ module fab_dq_stage
   assign merge_last = tag_last[FINAL_STAGES];
 
   // Check one access per macro and cycle
-  a_dq0_single: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && !write_macro && read_enable[0]));
-  a_dq1_single: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && write_macro && read_enable[1]));
+  a_dq0_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_valid && !write_macro && read_enable[0]));
+  a_dq1_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_valid && write_macro && read_enable[1]));
 
   // Check that the sequencer waits for the stage
-  a_phase_idle: assert property (@(posedge clk) disable iff (!rst_n) !(dq_phase_start && !stage_idle));
-  a_tree_fill: assert property (@(posedge clk) disable iff (!rst_n) !(tree_valid && stage != STAGE_FILL));
+  a_phase_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(dq_phase_start && !stage_idle));
+  a_tree_fill: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tree_valid && stage != STAGE_FILL));
 
   // Check that merge beats reach the final adders only in merge mode
-  a_merge_mode: assert property (@(posedge clk) disable iff (!rst_n) !(tag_valid[0] && !merge_mode));
+  a_merge_mode: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tag_valid[0] && !merge_mode));
 
 endmodule

@@ -27,6 +27,11 @@ module fab_kv_feeder (
   output logic [7:0][255:0] tile_own_data
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   // Tell whether a slot reads the K/V macros
@@ -112,6 +117,6 @@ module fab_kv_feeder (
   end
 
   // Announcement matches the read
-  a_read_ahead: assert property (@(posedge clk) disable iff (!rst_n) (kv_read == $past(kv_read_ahead)));
+  a_read_ahead: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (kv_read == $past(kv_read_ahead)));
 
 endmodule

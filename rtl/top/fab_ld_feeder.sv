@@ -26,6 +26,11 @@ module fab_ld_feeder (
   output logic [31:0] tile_row_value
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   logic read_next;
@@ -81,6 +86,6 @@ module fab_ld_feeder (
   end
 
   // Announcement matches the read
-  a_read_ahead: assert property (@(posedge clk) disable iff (!rst_n) (ld_read == $past(ld_read_ahead)));
+  a_read_ahead: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (ld_read == $past(ld_read_ahead)));
 
 endmodule

@@ -22,6 +22,11 @@ module fab_loader_port
   input  logic         head_pop
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   logic         skid_valid;
   logic [255:0] skid_data;
   logic [2:0]   skid_kind;
@@ -106,7 +111,7 @@ module fab_loader_port
   end
 
   // Flags follow the kind
-  a_flags: assert property (@(posedge clk) disable iff (!rst_n) !head_valid || ((head_key == ((head_kind == KIND_K) || (head_kind == KIND_V))) && (head_value == (head_kind == KIND_V)) && (head_ld == (head_kind == KIND_LD)) && (head_reserved == (head_kind == 3'd7))));
+  a_flags: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !head_valid || ((head_key == ((head_kind == KIND_K) || (head_kind == KIND_V))) && (head_value == (head_kind == KIND_V)) && (head_ld == (head_kind == KIND_LD)) && (head_reserved == (head_kind == 3'd7))));
 
   // Park beat behind a waiting head
   always_ff @(posedge skid_clk) begin

@@ -18,6 +18,11 @@ module fab_merge_tree (
   output logic          merge_mode
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // The pair adders take three stages here, and the quad and final adders four, with a register
   // after the operand order, since their inputs come from a carry register or the merge's operand
   // registers some way off. Each level's sums pass one register on their way to the next level,
@@ -149,11 +154,11 @@ module fab_merge_tree (
     );
 
     // Check that every copy follows the mode
-    a_select_copy: assert property (@(posedge clk) disable iff (!rst_n) select_running == {4{merge_mode}} && select_partial == {4{merge_mode}});
+    a_select_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) select_running == {4{merge_mode}} && select_partial == {4{merge_mode}});
   end
 
   // Check that a tree result and a merge beat never share the final adders
-  a_final_shared: assert property (@(posedge clk) disable iff (!rst_n) !((|valid_pipe[DEPTH:FINAL_INPUT]) && merge_busy));
-  a_tree_mode: assert property (@(posedge clk) disable iff (!rst_n) !(valid_pipe[FINAL_INPUT] && merge_mode));
+  a_final_shared: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((|valid_pipe[DEPTH:FINAL_INPUT]) && merge_busy));
+  a_tree_mode: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(valid_pipe[FINAL_INPUT] && merge_mode));
 
 endmodule

@@ -31,6 +31,11 @@ module fab_pds_feeder (
   output logic [7:0][15:0] tile_sc_data
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   logic       read_next;
@@ -148,7 +153,7 @@ module fab_pds_feeder (
   end
 
   // One access per memory and cycle
-  a_p_single: assert property (@(posedge clk) disable iff (!rst_n) !(p_read && p_write));
-  a_ds_single: assert property (@(posedge clk) disable iff (!rst_n) !(ds_read && ds_write));
+  a_p_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(p_read && p_write));
+  a_ds_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(ds_read && ds_write));
 
 endmodule

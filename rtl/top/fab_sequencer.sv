@@ -128,6 +128,11 @@ module fab_sequencer (
   input  logic [7:0][127:0]  tile_out_data
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   // The issue order and memory layouts assume 16 lanes
@@ -381,10 +386,10 @@ module fab_sequencer (
 
   // Results arrive exactly when the tags say
   for (genvar t = 0; t < 8; t++) begin : g_result_check
-    a_valid: assert property (@(posedge clk) disable iff (!rst_n) tile_out_valid[t] == tag_valid[TILE_LATENCY]);
-    a_phase: assert property (@(posedge clk) disable iff (!rst_n) (!tag_valid[TILE_LATENCY] || (tile_out_phase[t] == tag_phase[TILE_LATENCY])));
-    a_acc: assert property (@(posedge clk) disable iff (!rst_n) (!tag_valid[TILE_LATENCY] || (tile_out_acc[t] == tag_acc[TILE_LATENCY])));
-    a_unused: assert property (@(posedge clk) disable iff (!rst_n) (!tag_valid[TILE_LATENCY] || (tag_phase[TILE_LATENCY] == PHASE_DQ) || (tile_out_data[t][127:32] == 96'd0)));
+    a_valid: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tile_out_valid[t] == tag_valid[TILE_LATENCY]);
+    a_phase: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!tag_valid[TILE_LATENCY] || (tile_out_phase[t] == tag_phase[TILE_LATENCY])));
+    a_acc: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!tag_valid[TILE_LATENCY] || (tile_out_acc[t] == tag_acc[TILE_LATENCY])));
+    a_unused: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!tag_valid[TILE_LATENCY] || (tag_phase[TILE_LATENCY] == PHASE_DQ) || (tile_out_data[t][127:32] == 96'd0)));
   end
 
 endmodule

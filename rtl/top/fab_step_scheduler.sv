@@ -66,6 +66,11 @@ module fab_step_scheduler (
   output logic       issue_block_end
 );
 
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   import fab_pkg::*;
 
   // Pass state
@@ -396,10 +401,10 @@ module fab_step_scheduler (
   end
 
   // A new pass only starts from rest
-  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(pass_start && running));
+  a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pass_start && running));
 
   // Counters stay in range
-  a_query_range: assert property (@(posedge clk) disable iff (!rst_n) (!running || (query_block <= cfg_query_blocks)));
-  a_key_range: assert property (@(posedge clk) disable iff (!rst_n) (!running || (key_block <= cfg_key_blocks)));
+  a_query_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!running || (query_block <= cfg_query_blocks)));
+  a_key_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!running || (key_block <= cfg_key_blocks)));
 
 endmodule
