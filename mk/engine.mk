@@ -1,9 +1,11 @@
 # Engine (fab_engine): synthesis with the tile as a macro, then the project's own stages
 
 .PHONY: engine engine-synth engine-floorplan engine-pdn engine-bumps engine-scan engine-global-place engine-chains engine-place \
-  engine-cts engine-route engine-final engine-picture engine-early clean-engine
+  engine-cts engine-global-route engine-route engine-final engine-picture engine-early clean-engine
 
 ENGINE := build/engine
+# Detailed routing passes; empty for the settings' bound
+ENGINE_ROUTE_END_ITER ?=
 # Stages through placement read the tile's early views, from its placed database; the clock tree
 # and later stages read its final views, from the routed tile.
 ENGINE_ENV_EARLY := env LEVEL=engine DESIGN=fab_engine BUILD_DIR=$(ENGINE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TILE_DIR=$(TILE)/early
@@ -53,7 +55,7 @@ engine-bumps: engine-pdn
 
 engine-scan: engine-pdn
 	@$(STAGE) engine-scan $(ENGINE)/logs/4_scan.log \
-	  --in "$(ENGINE)/3_pdn.odb flow/engine/scan.tcl $(ENGINE_TCL)" \
+	  --in "$(ENGINE)/3_pdn.odb flow/engine/scan.tcl flow/engine/clocks.tcl $(ENGINE_TCL)" \
 	  --out "$(ENGINE)/4_scan.odb" -- \
 	  $(ENGINE_ENV_EARLY) $(OPENROAD) flow/engine/scan.tcl
 
@@ -65,7 +67,7 @@ engine-global-place: engine-scan
 
 engine-chains: engine-global-place
 	@$(STAGE) engine-chains $(ENGINE)/logs/5_2_scan_chains.log \
-	  --in "$(ENGINE)/5_1_global_place.odb flow/engine/chains.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
+	  --in "$(ENGINE)/5_1_global_place.odb flow/engine/chains.tcl flow/engine/clocks.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
 	  --out "$(ENGINE)/5_2_scan_chains.odb" -- \
 	  $(ENGINE_ENV_EARLY) $(OPENROAD) flow/engine/chains.tcl
 
@@ -84,11 +86,19 @@ engine-cts: engine-place
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/cts.tcl
 	@cat $(ENGINE)/reports/6_1_cts_summary.txt $(ENGINE)/reports/6_1_cts_corners.txt $(ENGINE)/reports/6_1_cts_clock.txt
 
-engine-route: engine-cts
+# Global routing with repair on its parasitics and antenna repair, then detailed routing
+engine-global-route: engine-cts
+	@$(STAGE) engine-global-route $(ENGINE)/logs/6_2_global_route.log \
+	  --in "$(ENGINE)/6_1_cts.odb flow/engine/global_route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
+	  --out "$(ENGINE)/6_2_global_route.odb $(ENGINE)/reports/6_2_global_route.txt" -- \
+	  $(ENGINE_ENV) $(OPENROAD) flow/engine/global_route.tcl
+	@cat $(ENGINE)/reports/6_2_global_route.txt $(ENGINE)/reports/6_2_global_route_repaired_corners.txt
+
+engine-route: engine-global-route
 	@$(STAGE) engine-route $(ENGINE)/logs/6_2_route.log \
-	  --in "$(ENGINE)/6_1_cts.odb flow/engine/route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
+	  --in "$(ENGINE)/6_2_global_route.odb $(ENGINE)/reports/6_2_global_route.txt flow/engine/route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_2_route.odb" -- \
-	  $(ENGINE_ENV) $(OPENROAD) flow/engine/route.tcl
+	  $(ENGINE_ENV) ROUTE_END_ITER=$(ENGINE_ROUTE_END_ITER) $(OPENROAD) flow/engine/route.tcl
 	@cat $(ENGINE)/reports/6_2_route.txt $(ENGINE)/reports/6_2_route_corners.txt
 
 # Filler, then the GDS by KLayout with the tile's GDS

@@ -1,4 +1,4 @@
-# Engine routing
+# Engine detailed routing
 
 source flow/common/setup.tcl
 source flow/common/checks.tcl
@@ -7,7 +7,7 @@ source flow/engine/settings.tcl
 source flow/engine/routing.tcl
 source flow/engine/timing.tcl
 
-open_engine_corners $build_dir/6_1_cts.odb
+open_engine_corners $build_dir/6_2_global_route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
@@ -15,44 +15,19 @@ set_dont_use $flow_dont_use
 set_max_transition $max_transition [current_design]
 set_engine_routing_layers $routing_adjustment
 
-# Route globally, keeping the router's report for the overflow
-pin_access
-tee -file $report_dir/6_2_route_global.log [list global_route -congestion_iterations 50 \
-  -congestion_report_file $report_dir/6_2_route_congestion.rpt -verbose]
+# The global router's overflow, from the stage before
 set overflow ""
-set log [open $report_dir/6_2_route_global.log]
-foreach line [split [read $log] "\n"] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-    set overflow $total
-  }
-}
-close $log
+set file [open $report_dir/6_2_global_route.txt]
+regexp {overflow (\d+)} [read $file] -> overflow
+close $file
 if {$overflow eq ""} {
-  stage_error "no overflow total in $report_dir/6_2_route_global.log"
+  stage_error "no overflow in $report_dir/6_2_global_route.txt"
 }
-estimate_parasitics -global_routing
-hold_test_controls
-report_engine_corners global_route 6_2_global_route "global route parasitics"
 
-# Repair on global route parasitics: setup in functional mode, hold with the shift paths in view
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_utilization $repair_utilization
-free_test_controls
-repair_design -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-
-# Legalize the repairs and route the nets that moved
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_2_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-hold_test_controls
-report_engine_corners global_route 6_2_global_route_repaired "global route parasitics, after repair"
-
-# Repair antennas by the technology LEF's rules
-repair_antennas -iterations 5
-check_legal route
-
-# Route in detail
+# Route in detail. ROUTE_END_ITER bounds the passes of a first, unconverged routing.
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set route_end_iteration $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1

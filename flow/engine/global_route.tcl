@@ -1,0 +1,61 @@
+# Engine global routing, repair on its parasitics, and antenna repair
+
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/engine/settings.tcl
+source flow/engine/routing.tcl
+source flow/engine/timing.tcl
+
+open_engine_corners $build_dir/6_1_cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $flow_dont_use
+set_max_transition $max_transition [current_design]
+set_engine_routing_layers $routing_adjustment
+
+# Route globally, keeping the router's report for the overflow
+pin_access
+tee -file $report_dir/6_2_route_global.log [list global_route -congestion_iterations 50 \
+  -congestion_report_file $report_dir/6_2_route_congestion.rpt -verbose]
+set overflow ""
+set log [open $report_dir/6_2_route_global.log]
+foreach line [split [read $log] "\n"] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+close $log
+if {$overflow eq ""} {
+  stage_error "no overflow total in $report_dir/6_2_route_global.log"
+}
+estimate_parasitics -global_routing
+hold_test_controls
+report_engine_corners global_route 6_2_global_route "global route parasitics"
+
+# Repair on global route parasitics: setup in functional mode, hold with the shift paths in view
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_utilization $repair_utilization
+free_test_controls
+repair_design -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+# Legalize the repairs and route the nets that moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+hold_test_controls
+report_engine_corners global_route 6_2_global_route_repaired "global route parasitics, after repair"
+
+# Repair antennas by the technology LEF's rules
+repair_antennas -iterations 5
+check_legal route
+
+# Keep the overflow for the detailed routing stage's figures
+set file [open $report_dir/6_2_global_route.txt w]
+puts $file "global route: overflow $overflow"
+close $file
+check_supplies global_route
+save_stage 6_2_global_route
+puts [exec cat $report_dir/6_2_global_route.txt]
