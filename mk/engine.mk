@@ -1,7 +1,7 @@
 # Engine (fab_engine): synthesis with the tile as a macro, then the project's own stages
 
 .PHONY: engine engine-synth engine-floorplan engine-pdn engine-bumps engine-scan engine-global-place engine-chains engine-place \
-  engine-cts engine-global-route engine-route engine-final engine-picture engine-early clean-engine
+  engine-cts engine-global-route engine-route engine-final engine-views engine-picture engine-early clean-engine
 
 ENGINE := build/engine
 # Detailed routing passes; empty for the settings' bound
@@ -100,6 +100,17 @@ engine-route: engine-global-route
 	  --out "$(ENGINE)/6_2_route.odb" -- \
 	  $(ENGINE_ENV) ROUTE_END_ITER=$(ENGINE_ROUTE_END_ITER) $(OPENROAD) flow/engine/route.tcl
 	@cat $(ENGINE)/reports/6_2_route.txt $(ENGINE)/reports/6_2_route_corners.txt
+
+# Views for chip integration from the finished engine: its abstract, and a timing model a corner to a session
+ENGINE_VIEW_SOURCES := flow/engine/views.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)
+
+engine-views: engine-final
+	@for view in lef slow typ fast; do \
+	  out=$(ENGINE)/fab_engine_$$view.lib; [ $$view = lef ] && out=$(ENGINE)/fab_engine.lef; \
+	  $(STAGE) engine-view-$$view $(ENGINE)/logs/7_view_$$view.log \
+	    --in "$(ENGINE)/6_final.odb $(ENGINE_VIEW_SOURCES)" --out "$$out" -- \
+	    $(ENGINE_ENV) VIEW=$$view $(OPENROAD) flow/engine/views.tcl || exit 1; \
+	done
 
 # Filler, then the GDS by KLayout with the tile's GDS
 engine-final: engine-route

@@ -37,11 +37,12 @@ four-state:
 	tests/four_state/run.sh
 
 # Hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff: tile-final tile-views engine-final
+handoff: tile-final tile-views engine-final engine-views
 	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/engine
 	cp $(TILE)/6_final.gds $(TILE)/fab_tile.lef $(TILE)/fab_tile_slow.lib $(TILE)/fab_tile_typ.lib \
 	  $(TILE)/fab_tile_fast.lib $(TILE)/6_2_route.spef constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
-	cp $(ENGINE)/6_final.gds $(ENGINE)/6_2_route.spef constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
+	cp $(ENGINE)/6_final.gds $(ENGINE)/fab_engine.lef $(ENGINE)/fab_engine_slow.lib $(ENGINE)/fab_engine_typ.lib \
+	  $(ENGINE)/fab_engine_fast.lib $(ENGINE)/6_2_route.spef constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
 	env NETLIST_DB=$(TILE)/6_final.odb NETLIST=$(HANDOFF)/tile/fab_tile.v $(OPENROAD) scripts/write_netlist.tcl
 	env NETLIST_DB=$(ENGINE)/6_final.odb NETLIST=$(HANDOFF)/engine/fab_engine.v $(OPENROAD) scripts/write_netlist.tcl
 	@ls -l $(HANDOFF)/tile $(HANDOFF)/engine

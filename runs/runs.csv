@@ -14,3 +14,4 @@ engine-6,engine,cc3e37e; tile of tile-6 (early views),place,10.0,0.0,20.2,390657
 engine-7,engine,cc3e37e; views of tile-6's clock-tree database,clock tree,,,,,,,,first run of the engine's clock stage (builder's tree from the port; memories re-hung on the register tree): register arrivals 620 to 1413 ps (spread 793) with a 311 ps port-to-root wire and delay-buffer chains; hold repair inserted 24253 buffers and stopped at the buffer limit (RSZ-0060); runs/engine_clock.rst
 engine-8,engine,cc3e37e; views of tile-6's clock-tree database,clock tree,-389.4,-47634.5,-24.7,,,17675.1,115920,own trunk and spine branches with the tiles tapped 233 ps early; clock gates split at 100 um and placed at their registers; own balancing (1261 buffers); register arrivals 580 to 877 ps; hold repair 481 buffers; worst setup is rst_n into its synchronizer (the port budget counts from the mean clock arrival); fast-corner hold -24.7 ps; runs/engine_clock.rst
 tile-6,tile,cc3e37e,route,-88.7,-4752.7,-7.9,0,51,8064.0,58560,detailed routing bounded to five passes (27610 6947 5934 361 51 markers; 12 threads; 114 min for the stage): 8 end-of-line keep-out 30 metal spacing 11 shorts 2 cut and end-of-line spacing; hold -7.9 ps at FF; insertion 216.2 to 299.2 ps (mean 240.8) and 83.0 ps skew on extracted parasitics; GDS 101.5 MB; an unbounded run before it was stopped in its fourth pass
+engine-9,engine,97e789c; tile of tile-6 (early views),place,11.4,0.0,20.3,7697,,15171.9,91321,netlist of 97e789c (assertions only changed since cc3e37e) with the clock-latency fix in the reset bounds; placement with the M2-M8 router range; global-route parasitics -69.8 ps (TNS -0.33 ns); overflow M3 5449 and M5 2248 (max 2 a cell) over the tile rows; SLVT 20.3%
