@@ -1,25 +1,94 @@
 # Engine clock trunk, gates and balance
 
-# Return the centre of the spine: midway between the tile rows, over the mean of the tiles' clock pins
-proc spine_centre {} {
+# Return the spine's south and north edges: the top of the south tiles and the bottom of the north tiles
+proc spine_edges {} {
   global tile_master
   set south_top {}
   set north_bottom {}
-  set pin_x {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} continue
     set box [$inst getBBox]
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    lappend pin_x $x
     if {$y < [expr {([$box yMin] + [$box yMax]) / 2}]} {
       lappend north_bottom [$box yMin]
     } else {
       lappend south_top [$box yMax]
     }
   }
-  set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-  set y [expr {([tcl::mathfunc::max {*}$south_top] + [tcl::mathfunc::min {*}$north_bottom]) / 2}]
+  return [list [tcl::mathfunc::max {*}$south_top] [tcl::mathfunc::min {*}$north_bottom]]
+}
+
+# Return the centre of the spine: midway between the tile rows, over the mean of the tiles' clock pins
+proc spine_centre {} {
+  global tile_master
+  set pin_x {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend pin_x $x
+  }
+  lassign [spine_edges] south_top north_bottom
+  return [list [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}] [expr {($south_top + $north_bottom) / 2}]]
+}
+
+# Return the x of the channels beside the tiles of one row, in dbu: between neighbours and out to the die's edges
+# The tiles block M1 to M6, so branches to the bands run down these channels.
+proc tile_channels {} {
+  global tile_master
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+  set row_y [lindex [lsort -integer -index 2 $boxes] 0 2]
+  set row {}
+  foreach box $boxes {
+    if {[lindex $box 2] == $row_y} {
+      lappend row $box
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  set die [$block getDieArea]
+  set channels [list [expr {([$die xMin] + [lindex $row 0 0]) / 2}]]
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+  }
+  lappend channels [expr {([lindex $row end 1] + [$die xMax]) / 2}]
+  return $channels
+}
+
+# Return the location of a sink pin in dbu
+proc sink_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   return [list $x $y]
+}
+
+# Put a chain of buffers along a path of corners in um and return the net at its end
+# The first corner is the driver's place, so it gets no buffer, and the last always gets one.
+proc clock_chain {net master_name corners step name} {
+  set path [lrange $corners 0 0]
+  foreach corner [lrange $corners 1 end] {
+    lassign [lindex $path end] x0 y0
+    lassign $corner x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > 1.0} {
+      lappend path $corner
+    }
+  }
+  if {[llength $path] == 1} {
+    lappend path [lindex $path 0]
+  }
+  set points [lrange [points_along $path $step] 1 end]
+  set index 0
+  foreach point $points {
+    set net [clock_buffer_at $net $master_name {*}$point ${name}_$index]
+    incr index
+  }
+  return $net
 }
 
 # Return the macro whose box, grown by a margin, holds a point, or an empty string
@@ -126,11 +195,11 @@ proc points_along {corners step} {
   return $points
 }
 
-# Split a clock gate whose registers spread over more than span um into copies, each at the centre of
-# its share of the registers along the longer side
+# Split a clock gate whose registers spread over more than span um, or number more than fanout, into copies,
+# each at the centre of its share of the registers along the longer side
 # One gate drives the merge tree's 4,240 registers along the whole spine, and the tree below that single
 # ICGx1 was ten buffers deep.
-proc split_clock_gate {inst span} {
+proc split_clock_gate {inst span fanout} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [[$inst findITerm GCLK] getNet]
@@ -148,7 +217,7 @@ proc split_clock_gate {inst span} {
   }
   set width [expr {[lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]}]
   set height [expr {[lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]}]
-  set count [expr {int(ceil(max($width, $height) / double($span * $dbu)))}]
+  set count [expr {max(int(ceil(max($width, $height) / double($span * $dbu))), int(ceil([llength $sinks] / double($fanout))))}]
   if {$count < 2} {
     return 0
   }
@@ -175,7 +244,7 @@ proc split_clock_gate {inst span} {
 }
 
 # Split the wide clock gates of a clock
-proc split_clock_gates {clock_port span} {
+proc split_clock_gates {clock_port span fanout} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq $clock_port} {
@@ -183,7 +252,7 @@ proc split_clock_gates {clock_port span} {
     }
   }
   foreach inst $gates {
-    set count [split_clock_gate $inst $span]
+    set count [split_clock_gate $inst $span $fanout]
     if {$count} {
       puts "clock trunk: [$inst getName] split into $count"
     }
@@ -371,12 +440,13 @@ proc tile_insertion_delay {liberty} {
 proc clock_buffer_at {net master_name x y name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  lassign [off_macros [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [expr {2 * $dbu}]] x y
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set out [odb::dbNet_create $block $name]
   $out setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return $out
 }

@@ -9,6 +9,18 @@ source flow/engine/timing.tcl
 source flow/engine/clocks.tcl
 source flow/engine/clock_trunk.tcl
 
+# Clock cells
+# At the slow corner the kit's BUFx12f drives 92 fF in 27 ps, where its BUFx24 takes 48 ps with more than
+# twice the output slew, so the trunk, branches and trees use it. The SLVT ICGx8DC drives 23 fF in 28 ps,
+# the LVT ICGx2 in 79 ps.
+set node_buffer BUFx12f_ASAP7_75t_SL
+set gate_cell ICGx8DC_ASAP7_75t_SL
+
+# Registers on one clock gate
+# A copy of the merge tree's gate with 606 registers had a tree 170 ps deep below it, which set the
+# balancing target and clocked the gate that much ahead of its registers.
+set gate_fanout 128
+
 open_engine_corners $build_dir/5_place.odb
 read_constraints $func_sdc
 set_dont_use $flow_dont_use
@@ -34,79 +46,163 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memories] memories taken off their clock nets"
 
-unset_dont_use [get_lib_cells [list $clock_buffer $clock_root_buffer]]
+unset_dont_use [get_lib_cells [list $clock_buffer $node_buffer]]
 repair_clock_inverters
 
 # Split the wide clock gates, size them and place every gate at its registers
-split_clock_gates clk $clock_gate_span
-size_clock_gates clk $clock_gate_cell
+split_clock_gates clk $clock_gate_span $gate_fanout
+size_clock_gates clk $gate_cell
 place_clock_gates clk
 detailed_placement
 
-# Run the trunk from the port up the west edge and along the spine to its centre
+# Run the trunk from the port up the west edge and east along the whole spine
+# A trunk to the spine's centre with halves and columns behind it took 360 ps to the columns, and fed
+# the western sinks back past the trunk's corner.
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {[$port_box xMax] / double($dbu) + 1.0}]
 set port_y [expr {[$port_box yMin] / double($dbu)}]
 lassign [spine_centre] centre_x centre_y
-set centre_x [expr {$centre_x / double($dbu)}]
 set centre_y [expr {$centre_y / double($dbu)}]
-set trunk_corners [list [list $port_x $port_y] [list $port_x $centre_y] [list $centre_x $centre_y]]
-set trunk_net [build_clock_trunk clk $clock_root_buffer [points_along $trunk_corners $clock_trunk_step]]
+set channel_x [tile_channels]
+set trunk_end [expr {[lindex $channel_x end] / double($dbu)}]
+set trunk_corners [list [list $port_x $port_y] [list $port_x $centre_y] [list $trunk_end $centre_y]]
+set trunk_net [build_clock_trunk clk $node_buffer [points_along $trunk_corners $clock_trunk_step]]
 
-# Branch the trunk along the spine to the west and east halves
-set columns {}
+# Note the trunk's taps on the spine: the net after each buffer there
+set trunk_taps {}
+set trunk_loads [$trunk_net getITerms]
+foreach inst [$block getInsts] {
+  if {![string match clk_trunk_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {abs($y / double($dbu) - $centre_y) > 1.0} continue
+  dict set trunk_taps $x [[$inst findITerm Y] getNet]
+}
+set trunk_x [lsort -integer [dict keys $trunk_taps]]
+
+# Return the trunk tap nearest to an x in dbu
+proc nearest_trunk_tap {x} {
+  set best [lindex $::trunk_x 0]
+  foreach tap $::trunk_x {
+    if {abs($tap - $x) < abs($best - $x)} {
+      set best $tap
+    }
+  }
+  return $best
+}
+
+# Return the branch buffer's net at a trunk tap, made on first use
+# The trunk's buffers drive only the next one and the branch, so that the trunk stays at 36 ps a stage.
+set branches {}
+proc trunk_branch {x} {
+  global branches trunk_taps node_buffer centre_y dbu
+  if {![dict exists $branches $x]} {
+    dict set branches $x [clock_buffer_at [dict get $trunk_taps $x] $node_buffer [expr {$x / double($dbu)}] $centre_y \
+      clk_branch_[dict size $branches]]
+  }
+  return [dict get $branches $x]
+}
+
+# Hang each tile on the branch at the nearest trunk tap, ahead of the registers by its insertion delay
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set iterm [$inst findITerm clk]
+  lassign [sink_location $iterm] x y
+  move_loads [list $iterm] [trunk_branch [nearest_trunk_tap $x]]
+}
+
+# Set out the register nodes in three bands, over the tile columns and in the channels between them
+# The tiles block M1 to M6 and leave only M7 of the clock layers over them, so branches into the bands run
+# down the channels.
+set column_x {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    dict lappend columns $x [$inst findITerm clk]
+    lappend column_x $x
   }
 }
-set column_x [lsort -integer [dict keys $columns]]
-set half_count [expr {[llength $column_x] / 2}]
-set halves {}
-set half_buffers {}
-foreach side {west east} part [list [lrange $column_x 0 [expr {$half_count - 1}]] [lrange $column_x $half_count end]] {
-  set mean [expr {[tcl::mathop::+ {*}$part] / double([llength $part]) / $dbu}]
-  set half_net [clock_buffer_at $trunk_net $clock_root_buffer $mean $centre_y clk_$side]
-  lappend half_buffers clk_$side
-  foreach x $part {
-    dict set halves $x $half_net
+set node_x [lsort -integer -unique [concat $column_x $channel_x]]
+lassign [spine_edges] south_top north_bottom
+set nodes [dict create]
+foreach row {south spine north} {
+  foreach x $node_x {
+    dict set nodes [list $row $x] {}
   }
 }
 
-# Tap the two tiles of each column straight from the spine, and give the column's other sinks a tap beside it
-set taps {}
-set index 0
-foreach x $column_x {
-  set column_net [clock_buffer_at [dict get $halves $x] $clock_root_buffer [expr {$x / double($dbu)}] $centre_y clk_column_$index]
-  move_loads [dict get $columns $x] $column_net
-  set tap_net [clock_buffer_at $column_net $clock_root_buffer [expr {$x / double($dbu)}] $centre_y clk_column_${index}_tap]
-  lappend taps [list $x $tap_net]
-  incr index
-}
-
-# Hand the registers and clock gates on the trunk to the tap of the nearest column
-foreach iterm [$trunk_net getITerms] {
-  if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $half_buffers} continue
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
+# Hand each register and clock gate to the nearest node of its band
+foreach iterm $trunk_loads {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $tile_master} continue
+  lassign [sink_location $iterm] x y
+  set row [expr {$y < $south_top ? "south" : ($y > $north_bottom ? "north" : "spine")}]
   set best ""
-  foreach tap $taps {
-    set distance [expr {abs([lindex $tap 0] - $x)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest [lindex $tap 1]
+  foreach x_node $node_x {
+    if {$best eq "" || abs($x_node - $x) < $best} {
+      set best [expr {abs($x_node - $x)}]
+      set nearest $x_node
     }
   }
-  move_loads [list $iterm] $nearest
+  dict lappend nodes [list $row $nearest] $iterm
+}
+
+# Feed each node from a branch buffer at the nearest trunk tap, put its clock gates straight on the node
+# and its registers on a tap beside it
+set taps {}
+set node_buffers {}
+set index 0
+dict for {key sinks} $nodes {
+  if {![llength $sinks]} continue
+  lassign $key row x_node
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [sink_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set sink_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set sink_y [expr {$row eq "spine" ? $centre_y : [tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set feed_x [nearest_trunk_tap $x_node]
+  set route_x $x_node
+  if {$row ne "spine"} {
+    set route_x [lindex $channel_x 0]
+    foreach x $channel_x {
+      if {abs($x - $x_node) < abs($route_x - $x_node)} {
+        set route_x $x
+      }
+    }
+  }
+  set corners [list [list [expr {$feed_x / double($dbu)}] $centre_y] [list [expr {$route_x / double($dbu)}] $centre_y] \
+    [list [expr {$route_x / double($dbu)}] $sink_y] [list $sink_x $sink_y]]
+  set node_net [clock_chain [trunk_branch $feed_x] $node_buffer $corners $clock_trunk_step clk_node_$index]
+  set gates {}
+  set registers {}
+  foreach iterm $sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  move_loads $gates $node_net
+  foreach driver [$node_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend node_buffers [$driver getInst]
+    }
+  }
+  if {[llength $registers]} {
+    set tap_net [clock_buffer_at $node_net $node_buffer $sink_x $sink_y clk_node_${index}_tap]
+    move_loads $registers $tap_net
+    lappend taps [list $x_node $tap_net]
+  }
+  puts [format "cts: node %d (%s) at %.1f, %.1f um: %d clock gates, %d registers" \
+    $index $row $sink_x $sink_y [llength $gates] [llength $registers]]
+  incr index
 }
 
 # Estimate clock wires on the upper clock layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Build the trees below the column taps, below each clock gate and for the fabric clock
+# Build the trees below the node taps, below each clock gate and for the fabric clock
 # Listed nets only get a tree, so every gated net is named.
 set tree_nets [list hclk]
 foreach tap $taps {
@@ -117,7 +213,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffer \
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $node_buffer -buf_list $node_buffer \
   -sink_clustering_enable -repair_clock_nets -distance_between_buffers $clock_buffer_distance \
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter
 set_dont_use $flow_dont_use
@@ -145,7 +241,9 @@ proc leaf_buffers {root} {
   return $found
 }
 
-# Hang each memory on the nearest leaf buffer of the register trees of its clock
+# Hang each memory of the compute clock on the nearest node and any other on the nearest leaf buffer of its
+# register tree
+# The register trees' leaves gather where the ungated registers are, up to 660 um from the eastern memories.
 foreach entry $memories {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -157,10 +255,7 @@ foreach entry $memories {
     set y [$box yMin]
   }
   if {$root eq "clk"} {
-    set candidates {}
-    foreach tap $taps {
-      lappend candidates {*}[leaf_buffers [[lindex $tap 1] getName]]
-    }
+    set candidates $node_buffers
   } else {
     set candidates [leaf_buffers $root]
   }
@@ -175,14 +270,14 @@ foreach entry $memories {
     }
   }
   if {$nearest eq ""} {
-    stage_error "no leaf buffer of the tree of $root for $name"
+    stage_error "no clock buffer of $root for $name"
   }
   set leaf_net [[$nearest findITerm Y] getNet]
   $iterm connect $leaf_net
   puts [format "cts: %s on %s, %.1f um away" $name [$leaf_net getName] [expr {$best / double($dbu)}]]
 }
 
-# Buffer the long wires from the leaf buffers to the memories
+# Buffer the long wires from the nodes to the memories
 repair_clock_nets
 
 # Balance the compute clock's branches with propagated clocks
