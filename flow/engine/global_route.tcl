@@ -16,8 +16,11 @@ set_max_transition $max_transition [current_design]
 set_engine_routing_layers $routing_adjustment
 
 # Route globally, keeping the router's report for the overflow
+# Overflow stays over the tile rows after the placement stage's iterations (7,697 at run engine-9's
+# placement); ten extra iterations, about 1.5 minutes each, bound the stage's time, and detailed routing
+# takes what is left.
 pin_access
-tee -file $report_dir/6_2_route_global.log [list global_route -congestion_iterations 50 \
+tee -file $report_dir/6_2_route_global.log [list global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $report_dir/6_2_route_congestion.rpt -verbose]
 set overflow ""
 set log [open $report_dir/6_2_route_global.log]
