@@ -90,3 +90,74 @@ Open after engine-8:
   equivalence check has run on it;
 * the M6 wire estimate holds only if routing keeps the trunk and branches on
   M6 and M7; global routing has not run on this tree.
+
+Run engine-10: a trunk along the whole spine, nodes in three bands
+------------------------------------------------------------------
+
+Engine-8's trunk reached the columns only at 360 to 387 ps and fed the
+western sinks back past its corner, and a merge-tree gate copy with 606
+registers had a tree 170 to 190 ps deep below it, which set the balancing
+target. ``flow/engine/cts.tcl`` and ``clock_trunk.tcl`` now:
+
+* run the trunk of BUFx12f (27 ps into 92 fF at SS, where BUFx24 took
+  48 ps with over twice the slew) up the west edge and along the whole
+  spine, each trunk buffer driving only the next one and one branch buffer
+  (36 to 40 ps a stage of about 100 um);
+* hang each tile on the branch at its nearest trunk tap;
+* set out register nodes in three bands (south, spine, north) at the tile
+  columns and the channels between tiles, with the branches into the bands
+  running down the channels, since the tiles leave only M7 open over them;
+* split a clock gate at 128 registers as well as at 100 um, make every gate
+  an ICGx8DC (28 ps into 23 fF against 79 ps for the ICGx2), and put the
+  memories on the nearest node.
+
+On the placement of run engine-9 (RTL 97e789c) with the routed tile's views
+(run tile-6), after the stage's repairs, at the slow corner on placement
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - engine-10
+   * - Clock pins with timing checks on ``clk`` (15,035 flops, 8 tiles and
+       25 memories: min, max, mean)
+     - 393.1, 659.6, 633.2 ps (the minimum is a tile pin)
+   * - Memory clock pins
+     - 626.8 to 652.2 ps
+   * - Tile clock pins
+     - 393.1 to 411.0 ps
+   * - ``hclk`` registers
+     - 120.3 to 128.8 ps
+   * - Clock gates
+     - 128
+   * - Setup, slow corner
+     - -344.4 ps, TNS -36.4 ns
+   * - Hold, fast corner
+     - -25.3 ps, TNS -0.42 ns, after 18,208 hold buffers (9,762 endpoints
+       failed before; repair stopped short of its margin, RSZ-0064)
+   * - Cells
+     - 115,784, 17,966 um2, SLVT 20.1%
+
+The stage took 22 minutes at eight threads. With the tiles' own clock tree
+paths (190.7 to 280.5 ps in the slow view), the tile flops land at about
+584 to 692 ps, so flat insertion is about 692 ps against 600 and the flat
+spread about 130 ps against 100 (estimates from these arrivals; the flat
+timing script needs the routed engine).
+
+Open after engine-10:
+
+* the worst setup paths run from ``u_tile0``'s valid output into the
+  enables of the merge tree's gate copies (-344 to -199 ps): the enable is
+  the tile's output valid ORed with the tree's pipeline valids
+  (``tree_enable`` in the merge tree) and is spread to 34 copies along
+  700 um of spine. Taking the enable from a register a cycle ahead (the
+  sequencer knows when tile results arrive) is an RTL change that this
+  report calls for;
+* tile outputs into the first stage of the merge tree's pair adders, up to
+  -159 ps (``u_tile5`` to ``g_pair[2]``);
+* the loader's cloned head gate, -232 ps;
+* hold: 18,208 buffers against engine-8's 481; the failing endpoints are
+  register-to-register hops in the feeders and the merge tree, at -25 ps
+  with the capture clock later than the launch; not yet read further;
+* no equivalence check has run on the split and resized gates.
