@@ -15,12 +15,24 @@ set_dont_use $flow_dont_use
 set_max_transition $max_transition [current_design]
 set_engine_routing_layers $routing_adjustment
 
+# Take the tree builder's non-default rules off the clock nets
+# With overflow left after its extra iterations, the router drops one net's rule at a time and starts
+# the iterations again (GRT-0273), about 30 minutes a round on run engine-10.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global route: non-default rule taken off $ndr_nets nets"
+
 # Route globally, keeping the router's report for the overflow
 # Overflow stays over the tile rows after the placement stage's iterations (7,697 at run engine-9's
-# placement); ten extra iterations, about 1.5 minutes each, bound the stage's time, and detailed routing
-# takes what is left.
+# placement); five extra iterations, two to three minutes each, bound the stage's time, and detailed
+# routing takes what is left.
 pin_access
-tee -file $report_dir/6_2_route_global.log [list global_route -allow_congestion -congestion_iterations 10 \
+tee -file $report_dir/6_2_route_global.log [list global_route -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $report_dir/6_2_route_congestion.rpt -verbose]
 set overflow ""
 set log [open $report_dir/6_2_route_global.log]
