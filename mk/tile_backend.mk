@@ -1,6 +1,6 @@
 # Tile clock tree, routing and finishing
 
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final
 
 # Detailed routing passes; empty for the settings' bound
 TILE_ROUTE_END_ITER ?=
@@ -20,6 +20,18 @@ tile-route: tile-cts
 	  --out "$(TILE)/6_2_route.odb" -- \
 	  $(TILE_ENV) ROUTE_END_ITER=$(TILE_ROUTE_END_ITER) $(OPENROAD) flow/tile/route.tcl
 	@cat $(TILE)/reports/6_2_route.txt $(TILE)/reports/6_2_route_corners.txt
+
+# Clock, electrical and timing repairs on the routed database, routed again to no markers
+# Not yet in the chain to tile-final: its one run so far (tile-7) was stopped in the router's third pass.
+# The router's passes over the whole tile passed 18 GB with the default allocator and stayed between 6 and
+# 14 GB with jemalloc (apt package libjemalloc2), which the stage uses when the machine has it.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+tile-eco: tile-route
+	@$(STAGE) tile-eco $(TILE)/logs/6_3_eco.log \
+	  --in "$(TILE)/6_2_route.odb $(TILE)/reports/6_2_route_drc.rpt flow/tile/eco.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
+	  --out "$(TILE)/6_3_eco.odb" -- \
+	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/tile/eco.tcl
+	@cat $(TILE)/reports/6_3_eco.txt $(TILE)/reports/6_3_eco_corners.txt
 
 # Filler, then the GDS by KLayout from the final DEF
 tile-final: tile-route

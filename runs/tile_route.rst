@@ -58,3 +58,28 @@ The routing congestion of the finished tile (``doc/tile_routed_congestion.png``,
 ``PICTURE_MAP="Routing Congestion"`` with ``flow/engine/picture.tcl``) is
 highest over the north-west two thirds of the upper half, toward the pin
 edge, where the placer's density map was highest too.
+
+ECO on the routed tile, stopped (run tile-7)
+--------------------------------------------
+
+``flow/tile/eco.tcl`` (``make tile-eco``) takes run tile-6's routed database
+and repairs what its sign-off failed on: it extracts the routed tile in a
+session of its own, moves the four port registers that sat 75 to 80 um
+from their leaf buffer (58 ps late, 82 ps of clock slew at TT) onto a buffer
+from the net one level up, repairs slew, setup (SLVT allowed) and hold,
+legalizes only the changed cells, drops the wires of the changed nets, of
+the nets on the cells beside them and of the nets at the 51 markers, and
+routes again. Run tile-7 (six threads, jemalloc) added 137 cells, resized
+128 and swapped 121 in Vt (19 slew buffers, 116 hold buffers); the repair
+tools' own estimates before routing read +20.1 ps setup and +5.3 ps hold.
+Of the 101 slew misses before it, ``repair_design`` mended 26 nets.
+
+Its routing had 1,595 nets to route again. Pin access took 8.5 minutes and
+each pass of the router over the whole tile about 25 minutes; the passes
+left 15,416, 3,311 and (at 80% of the third) 2,634 markers, where tile-6's
+own passes had gone from 5,934 to 361 to 51 in its last three. The run was
+stopped in its third pass to give the machine to the engine's routing, so
+no database, extracted timing or sign-off came out of it, and the stage is
+not yet in the chain to ``tile-final``. An earlier attempt stopped in its
+first pass with DRT-1231 (a pin without access point) on a net it had not
+touched; dropping the neighbours' wires is the answer to that.

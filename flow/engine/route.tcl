@@ -28,7 +28,10 @@ if {$overflow eq ""} {
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   set route_end_iteration $::env(ROUTE_END_ITER)
 }
-detailed_route -output_drc $report_dir/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+# The global router's range reached M8 at zero capacity (no guide lies there); detailed routing stops at M7,
+# under the M8 and M9 grid.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $report_dir/6_2_route_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed -verbose]} {

@@ -1,0 +1,380 @@
+# Tile ECO
+
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/common/report.tcl
+source flow/tile/settings.tcl
+source flow/tile/backend_settings.tcl
+
+# Extract the routed tile in a session of its own. Extraction rewrites the wires that it reads and
+# drops the router's patches, so this session keeps the routed wires as they are for the router.
+set routed_spef $build_dir/6_3_eco_routed.spef
+set extract_script [file normalize $build_dir/6_3_eco_extract.tcl]
+set file [open $extract_script w]
+puts $file "source flow/common/setup.tcl"
+puts $file "source flow/tile/backend_settings.tcl"
+puts $file "open_stage $build_dir/6_2_route.odb"
+puts $file "define_process_corner -ext_model_index 0 X"
+puts $file "extract_parasitics -ext_model_file \$extraction_rules"
+puts $file "write_spef $routed_spef"
+close $file
+file mkdir $build_dir/logs
+puts "extracting $build_dir/6_2_route.odb in a separate session"
+if {[catch {exec openroad -exit -no_init -no_splash -threads $::env(THREADS) $extract_script \
+      >& $build_dir/logs/6_3_eco_extract.log} message]} {
+  stage_error "extraction of 6_2_route.odb failed, see $build_dir/logs/6_3_eco_extract.log: $message"
+}
+
+open_corners $build_dir/6_2_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/tile_func.sdc
+set_dont_use $flow_dont_use
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the electrical misses by kind, the worst over the corners, written to a report
+proc electrical_misses {file_name} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file_name
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set kind ""
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    regexp {^max (slew|capacitance|fanout)} $line -> kind
+    if {$kind ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict incr counts $kind
+    }
+  }
+  close $file
+  return $counts
+}
+
+# Return a master's name without its Vt flavour, whose cells share one layout of pins
+proc footprint {master} {
+  return [regsub {_(L|R|SL)$} $master ""]
+}
+
+# Return each instance's master, location and orientation
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Return each signal net's pins with their instances' footprints and places
+proc net_pins {states} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lassign [dict get $states $name] master location orient
+      lappend entries [list $name [[$iterm getMTerm] getName] [footprint $master] $location $orient]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entries [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Legalize with the cells of a state list that kept their footprint and place locked, so that only new,
+# resized and moved cells move
+proc legalize_changed {states} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states $name]} continue
+    lassign [dict get $states $name] master location orient
+    if {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation] ||
+        $orient ne [$inst getOrient]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Return the clock arrival of pins against the mean of every register at one corner
+proc arrival_over_mean {pins corner} {
+  sta::worst_slack_cmd max
+  set mids {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lassign [clock_arrivals $pin $corner] early late
+    lappend mids [expr {($early + $late) / 2.0}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  set offsets {}
+  foreach pin $pins {
+    lassign [clock_arrivals $pin $corner] early late
+    lappend offsets [expr {($early + $late) / 2.0 - $mean}]
+  }
+  return $offsets
+}
+
+# Time the routed tile
+read_corner_parasitics $routed_spef
+report_corners eco 6_3_eco_before "extracted parasitics, before the ECO"
+report_insertion eco $report_dir/6_3_eco_clock_before.txt slow
+set misses_before [electrical_misses $report_dir/6_3_eco_before_electrical.rpt]
+puts "eco: electrical misses before the ECO: $misses_before"
+
+# Open the routed database for incremental changes
+remove_fillers
+global_route -start_incremental
+set states_before [instance_states]
+set pins_before [net_pins $states_before]
+
+# Run the placer once with every cell locked. Buffer insertion legalizes through the placer's grid and
+# crashed in pointOffMacro before the placer had run in the session.
+legalize_changed $states_before
+
+# Find the clock sinks far from their leaf buffer. The tree builder clustered four port registers at the
+# west edge with a leaf buffer 75 um east of them, which put them 58 ps behind the mean with 82 ps of slew
+# at TT. Every other sink lies within 55 um of its leaf buffer.
+set far_limit 60.0
+set far_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer} continue
+  set leaf [[$inst findITerm Y] getNet]
+  if {$leaf eq "NULL"} continue
+  lassign [$inst getLocation] x0 y0
+  foreach iterm [$leaf getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$sink getMaster] isSequential]} continue
+    lassign [$sink getLocation] x y
+    if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) > $far_limit} {
+      dict lappend far_sinks $inst $iterm
+    }
+  }
+}
+
+# Drive each leaf's far sinks from the net one level ahead of the leaf buffer's input, by one buffer
+# halfway to them, in place of two levels and the long leaf wire
+set tap_pins {}
+set taps 0
+unset_dont_use [get_lib_cells $clock_buffer]
+dict for {leaf_buffer iterms} $far_sinks {
+  set pins {}
+  set sink_x 0.0
+  set sink_y 0.0
+  foreach iterm $iterms {
+    set sink [$iterm getInst]
+    lappend pins [get_pins "[$sink getName]/[[$iterm getMTerm] getName]"]
+    lassign [$sink getLocation] x y
+    set sink_x [expr {$sink_x + $x / double($dbu) / [llength $iterms]}]
+    set sink_y [expr {$sink_y + $y / double($dbu) / [llength $iterms]}]
+  }
+  set upper [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+  set root_net [[$upper findITerm A] getNet]
+  lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
+  set tap_x [expr {($x / double($dbu) + $sink_x) / 2.0}]
+  set tap_y [expr {($y / double($dbu) + $sink_y) / 2.0}]
+  puts "eco: [llength $pins] sinks of [$leaf_buffer getName] from [$root_net getName] by a buffer at $tap_x $tap_y um"
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$root_net getName]] -load_pins $pins \
+    -load_pins_on_diff_nets -location [list $tap_x $tap_y] -buffer_name clkbuf_eco_tap_$taps \
+    -net_name clknet_eco_tap_$taps
+  lappend tap_pins {*}$pins
+  incr taps
+}
+set_dont_use $flow_dont_use
+
+# Repair slew, capacitance and fanout with scan enable loads in view
+free_test_controls
+repair_design -max_utilization $repair_utilization
+
+# Repair functional setup with SLVT allowed
+hold_test_controls
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $flow_dont_use_slvt
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+set_dont_use $flow_dont_use
+
+# Repair hold at both corners with shift paths in view
+free_test_controls
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+set_dont_use $flow_dont_use
+hold_test_controls
+lassign [slvt_share] share fast
+if {$share > $slvt_limit} {
+  stage_error [format "SLVT share %.1f%% over the specification's %.0f%%" $share $slvt_limit]
+}
+
+# Legalize only the new, resized and moved cells
+legalize_changed $states_before
+check_legal eco
+
+# Count the changed cells
+set states_after [instance_states]
+set added 0
+set resized 0
+set swapped 0
+set removed 0
+set changed {}
+dict for {name state} $states_after {
+  if {![dict exists $states_before $name]} {
+    incr added
+    lappend changed $name
+    continue
+  }
+  lassign [dict get $states_before $name] before location orient
+  set after [lindex $state 0]
+  if {[footprint $before] ne [footprint $after]} {
+    incr resized
+  } elseif {$before ne $after} {
+    incr swapped
+  }
+  if {[footprint $before] ne [footprint $after] || $location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+    lappend changed $name
+  }
+}
+dict for {name state} $states_before {
+  if {![dict exists $states_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $resized resized, $swapped swapped in Vt, $removed removed"
+
+# Drop the wires of every net whose pins changed or moved
+set pins_after [net_pins $states_after]
+set rerouted 0
+dict for {name pins} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+
+# Drop the wires of the nets on the cells beside each new, resized or moved cell too. Routing the changes
+# stopped once in pass 0 with DRT-1231 (a pin without an access point), and the router works out each
+# cell's pin access together with its neighbours.
+set neighbour_gap [expr {round(0.2 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach name $changed {
+  set box [[$block findInst $name] getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max inst
+    if {$x_max < [$box xMin] - $neighbour_gap || $x_min > [$box xMax] + $neighbour_gap} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: $neighbours nets of the cells beside [llength $changed] changed cells to route again"
+
+# Drop the wires of the signal nets at the routing stage's markers too. The router's first passes keep
+# every net that still has wires, so markers between such nets would stay until its fourth pass.
+set marker_report $report_dir/6_2_route_drc.rpt
+if {![file exists $marker_report]} {
+  stage_error "routing stage marker report $marker_report missing"
+}
+set marker_nets {}
+set rpt [open $marker_report]
+foreach line [split [read $rpt] "\n"] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\/" /} $name]]
+    }
+    if {$net eq "NULL"} {
+      puts "eco: marker net $name not in the database"
+      continue
+    }
+    if {[$net isSpecial] || [$net getName] in $marker_nets} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    lappend marker_nets [$net getName]
+  }
+}
+close $rpt
+puts "eco: $rerouted nets to route again, [llength $marker_nets] of them at markers"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+set drc_report $report_dir/6_3_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
+
+# Repair antennas on the detailed routes, routing again after each repair
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  incr antenna_rounds
+}
+if {![design_is_routed -verbose]} {
+  stage_error "detailed routing left nets unrouted"
+}
+
+# Count the router's markers
+set violations 0
+set kinds [dict create]
+set rpt [open $drc_report]
+foreach line [split [read $rpt] "\n"] {
+  if {[regexp {^\s*violation type:\s*(.*\S)} $line -> kind]} {
+    incr violations
+    dict incr kinds $kind
+  }
+}
+close $rpt
+set antennas [check_antennas -report_file $report_dir/6_3_eco_antennas.rpt]
+
+# Save before extraction, which drops the router's patches
+check_supplies eco
+save_stage 6_3_eco
+
+# Time the repaired tile on extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/6_3_eco.spef
+read_corner_parasitics $build_dir/6_3_eco.spef
+check_constraints eco
+report_stage eco 6_3_eco
+report_corners eco 6_3_eco "extracted parasitics"
+report_insertion eco $report_dir/6_3_eco_clock.txt slow
+set misses_after [electrical_misses $report_dir/6_3_eco_after_electrical.rpt]
+
+# Write the ECO figures
+set file [open $report_dir/6_3_eco.txt w]
+puts $file "eco: detailed route violations $violations $kinds"
+puts $file "eco: antenna violations $antennas after $antenna_rounds repair rounds"
+puts $file "eco: cells added $added, resized $resized, swapped in Vt $swapped, removed $removed"
+puts $file "eco: nets routed again $rerouted, of them $neighbours beside changed cells and [llength $marker_nets] at the routing stage's markers"
+puts $file "eco: electrical misses before $misses_before, after $misses_after"
+puts $file [format "eco: SLVT share %.1f%% of cells" $share]
+foreach pin $tap_pins {
+  set name [get_full_name $pin]
+  set offsets {}
+  foreach corner [dict keys $analysis_corners] {
+    lappend offsets [format "%s %+.1f ps" $corner [arrival_over_mean [list $pin] $corner]]
+  }
+  puts $file [format "eco: clock tap %s: arrival over the mean %s, slew %.1f ps (slow corner)" \
+    $name [join $offsets ", "] [get_property $pin slew_max]]
+}
+close $file
+puts [exec cat $report_dir/6_3_eco.txt]
