@@ -7,11 +7,11 @@ CHECK_THREADS ?= 2
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 # Latest engine stage first
-ENGINE_CHECK_DATABASES = $(ENGINE)/5_place.odb $(ENGINE)/5_2_scan_chains.odb $(ENGINE)/4_scan.odb $(ENGINE)/2_floorplan.odb
+ENGINE_CHECK_DATABASES = $(ENGINE)/6_final.odb $(ENGINE)/5_place.odb $(ENGINE)/5_2_scan_chains.odb $(ENGINE)/4_scan.odb $(ENGINE)/2_floorplan.odb
 
 # Check the tile's stitched database after global placement
 check-targets-tile: tile-chains
-	env LEVEL=tile CHECK_DB=$(TILE)/5_2_scan_chains.odb $(CHECK_OPENROAD) $(CHECK_TARGETS)
+	env LEVEL=tile CHECK_DB=$(TILE)/5_2_scan_chains.odb PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) $(CHECK_TARGETS)
 
 # Check the engine's latest database, without running its flow
 check-targets-engine:
@@ -24,7 +24,7 @@ check-targets-engine:
 	  exit 1; \
 	fi; \
 	echo "check-targets-engine: using $$database"; \
-	env LEVEL=engine CHECK_DB=$$database $(CHECK_OPENROAD) $(CHECK_TARGETS)
+	env LEVEL=engine CHECK_DB=$$database PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) $(CHECK_TARGETS)
 
 # SLVT share and register loads of each routed level
 .PHONY: cell-checks-tile cell-checks-engine

@@ -1,7 +1,7 @@
 # Engine (fab_engine): synthesis with the tile as a macro, then the project's own stages
 
 .PHONY: engine engine-synth engine-floorplan engine-pdn engine-bumps engine-scan engine-global-place engine-chains engine-place \
-  engine-cts engine-global-route engine-route engine-final engine-views engine-picture engine-early clean-engine
+  engine-cts engine-global-route engine-route engine-final engine-views engine-picture engine-routed-picture engine-early clean-engine
 
 ENGINE := build/engine
 # Detailed routing passes; empty for the settings' bound
@@ -86,13 +86,13 @@ engine-cts: engine-place
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/cts.tcl
 	@cat $(ENGINE)/reports/6_1_cts_summary.txt $(ENGINE)/reports/6_1_cts_corners.txt $(ENGINE)/reports/6_1_cts_clock.txt
 
-# Global routing with repair on its parasitics and antenna repair, then detailed routing
+# Global routing and antenna repair, then detailed routing
 engine-global-route: engine-cts
 	@$(STAGE) engine-global-route $(ENGINE)/logs/6_2_global_route.log \
 	  --in "$(ENGINE)/6_1_cts.odb flow/engine/global_route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_2_global_route.odb $(ENGINE)/reports/6_2_global_route.txt" -- \
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/global_route.tcl
-	@cat $(ENGINE)/reports/6_2_global_route.txt $(ENGINE)/reports/6_2_global_route_repaired_corners.txt
+	@cat $(ENGINE)/reports/6_2_global_route.txt $(ENGINE)/reports/6_2_global_route_corners.txt
 
 engine-route: engine-global-route
 	@$(STAGE) engine-route $(ENGINE)/logs/6_2_route.log \
@@ -121,6 +121,15 @@ engine-final: engine-route
 	@cat $(ENGINE)/reports/6_final.txt
 
 # Layout picture of the placed engine for the floorplan page
+# The routed engine with the global router's congestion map
+engine-routed-picture: engine-route
+	@$(STAGE) engine-routed-picture $(ENGINE)/logs/picture_routed.log \
+	  --in "$(ENGINE)/6_2_route.odb flow/engine/picture.tcl" \
+	  --out "$(ENGINE)/engine_routed_congestion.png" -- \
+	  $(ENGINE_ENV) PICTURE_DB=$(ENGINE)/6_2_route.odb PICTURE=$(ENGINE)/engine_routed_congestion.png \
+	  PICTURE_MAP="Routing Congestion" QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -gui -no_init -no_splash -threads $(THREADS) flow/engine/picture.tcl
+
 engine-picture: engine-place
 	@$(STAGE) engine-picture $(ENGINE)/logs/picture.log \
 	  --in "$(ENGINE)/5_place.odb flow/engine/picture.tcl" \

@@ -74,3 +74,48 @@ M2-M8, adjustment 1.0 on M8), and detailed routing stops at M7
 
 The remaining overflow lies over the tiles, where M7 is the only vertical
 layer left. The global route took 4 min 25 s instead of 7 min 1 s.
+
+Run engine-10: the first routed engine
+--------------------------------------
+
+On run engine-10's clock tree (engine-9's placement, RTL 97e789c, views of
+the routed tile tile-6) global routing left 39,592 of overflow (7,697 at
+placement): the tree, its 18,208 hold buffers and 128 clock gates added
+about 24,000 cells. Two attempts at the stage were stopped and changed:
+
+* with 50 extra iterations and no ``-allow_congestion`` the router would
+  have run over an hour and then stopped the stage; and once its iterations
+  left overflow it dropped the tree builder's non-default rule from one
+  clock net (GRT-0273) and started them again, about 30 minutes a round.
+  The stage now takes the rules off the 295 clock nets that had one, allows
+  the overflow and bounds the iterations to five;
+* setup repair on the global-route parasitics (-436.4 ps at SS, 735
+  endpoints; hold -203.4 ps at FF) made no step in eight minutes. This
+  first pass routes without it; the timing goes to an ECO on the routed
+  database.
+
+On the global-route parasitics before detailed routing: setup -393.3 ps
+(TNS -60.6 ns) and hold -174.2 ps at SS, setup -2.0 ps and hold -206.0 ps
+(TNS -39.9 ns) at FF.
+
+Detailed routing was bounded to one pass (``ENGINE_ROUTE_END_ITER=0``,
+14 threads, 44 minutes for the pass and 56 for the stage, 28.6 GB at the peak), so that the engine reaches
+its GDS and a first sign-off verdict: 163,709 markers after it (the router's
+report lists 10,000 at most of a kind: metal spacing, end-of-line keep-out,
+shorts, cut spacing and rechecks at that cap, 5,071 end-of-line spacing,
+2,668 cut shorts, 107 corner spacing), no antenna violation. On extracted
+parasitics: setup -525.1 ps (TNS -103.0 ns) and hold -193.4 ps at SS, setup
+-129.3 ps and hold -201.2 ps (TNS -31.0 ns) at FF. The clock arrivals read
+161 to 646 ps at the clock pins with timing checks (tiles 161 to 263 ps,
+memories 300 to 470 ps); some of the extracted nets, whose names carry
+brackets, were not found again when the SPEF was read back (STA-1650), so
+these arrivals are not yet to be trusted. Finishing (``make engine-final``)
+filled the rows and streamed a 683.6 MB GDS with the tile's GDS in it; the
+four memory abstracts stay empty cells.
+
+``doc/engine_routed_congestion.png`` (``make engine-routed-picture``) is the
+routed database under OpenROAD's "Routing Congestion" heat map. The GUI
+warned (GUI-0066) that the map had not been populated when the image was
+requested, so the picture is not yet confirmed as the router's congestion;
+it shows the tile rows fully used and the spine's middle and the
+north-south channels as the busiest places outside them.

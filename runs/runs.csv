@@ -17,3 +17,4 @@ tile-6,tile,cc3e37e,route,-88.7,-4752.7,-7.9,0,51,8064.0,58560,detailed routing 
 engine-9,engine,97e789c; tile of tile-6 (early views),place,11.4,0.0,20.3,7697,,15171.9,91321,netlist of 97e789c (assertions only changed since cc3e37e) with the clock-latency fix in the reset bounds; placement with the M2-M8 router range; global-route parasitics -69.8 ps (TNS -0.33 ns); overflow M3 5449 and M5 2248 (max 2 a cell) over the tile rows; SLVT 20.3%
 engine-10,engine,97e789c; views of the routed tile (tile-6),clock tree,-344.4,-36431.4,-25.3,,,17966.1,115784,trunk of BUFx12f along the whole spine with register nodes in three bands; clock gates split at 128 registers and made ICGx8DC (128 gates); clock pins of flops tiles and memories 393-660 ps (mean 633) with tile pins 393-411 ps; worst setup the merge-gate enables from u_tile0 (-344 ps); 18208 hold buffers with hold still -25.3 ps at FF; runs/engine_clock.rst
 tile-7,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),ECO on tile-6's routed database: port-register clock tap and slew/setup/hold repair (137 added 128 resized 121 Vt swaps; estimates before routing +20.1 ps setup +5.3 ps hold); routing of 1595 nets: passes 0-2 left 15416 3311 and 2634 (at 80%) markers at about 25 min a pass on 6 threads; stopped in pass 2 for the engine's routing; no database
+engine-10,engine,97e789c; views of the routed tile (tile-6),route,-525.1,-102951.8,-201.2,39592,163709,,142212 (with 4974459 fillers),first routed engine: global route without repair (overflow 39592; non-default rules taken off 295 clock nets) and detailed routing bounded to one pass (44 min at 14 threads; 28.6 GB); setup -525.1 ps TNS -103.0 ns and hold -193.4 ps at SS; hold -201.2 ps at FF (extracted); GDS 683.6 MB; runs/engine_routing.rst

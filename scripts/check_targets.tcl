@@ -65,6 +65,10 @@ foreach file [list $database $settings_file] {
   }
 }
 puts "check_targets: level $level, database $database, settings $settings_file, reports $report_dir"
+# The settings name kit files by the platform's folder
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
 source $settings_file
 read_db $database
 set block [ord::get_db_block]

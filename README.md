@@ -16,17 +16,24 @@ blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
 Each figure names the run or check that made it (`runs/runs.csv`, with a
 record of each run in `runs/`). The testbench, coverage and mutant figures
-come from commit cc3e37e, the implementation figures from the runs named.
-No level is signed off: the tile is routed, with markers left from a
-bounded detailed routing, and has its GDS, views and a first full sign-off
-verdict; the engine is placed and has a first clock tree (see Open).
+come from commit cc3e37e and the bench and gate-level figures from 97e789c,
+whose RTL differs only in when the assertions start; the implementation
+figures come from the runs named. No level is signed off: the tile is
+routed with markers left from a bounded detailed routing and has its GDS,
+views and a full sign-off verdict; the engine is routed with one bounded pass of detailed routing and has its GDS and a first full sign-off verdict (see Open).
+
+**RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
+report, a review or a failing test. Two reports already give one (see
+Open): the tile's stage balance and the enables of the merge tree's clock
+gates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +10.0 ps worst setup slack, TNS 0, hold +20.2 ps, placement parasitics and ideal clocks; -30.9 ps (TNS -0.25 ns) on global-route parasitics | run engine-6 (`runs/engine_spine.rst`, `runs/engine_routing.rst`) |
+| Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks; -69.8 ps (TNS -0.33 ns) on the stage's global-route parasitics | run engine-9 (RTL 97e789c) |
+| Same, engine after its clock tree and routing | 909 ps | after the tree -344.4 ps (TNS -36.4 ns) at SS and -25.3 ps hold at FF, placement parasitics; routed: -525.1 ps setup (TNS -103.0 ns) and -193.4 ps hold at SS, -201.2 ps hold (TNS -31.0 ns) at FF, extracted parasitics, with 163,709 router markers | runs engine-10 (`runs/engine_clock.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics | run tile-6, routed |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
-| Testbench runs | all pass | 12 of 12 | `signoff run signoff/engine.toml --only design,bench` |
+| Testbench runs | all pass | 12 of 12 (commit 97e789c) | `signoff run signoff/engine.toml --only design,bench` |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 | `--only mutants` on both levels |
 | Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.4% | `--only coverage` on both levels |
 | Lanes per tile | 12 to 24 | 16 | first synthesis, plan page |
@@ -34,17 +41,18 @@ verdict; the engine is placed and has a first clock tree (see Open).
 | Tile shape and starting utilization | 1.5:1 at 60% | 137.32 x 91.53 um, 59.5% at placement | run tile-6 |
 | Tile signal pins on the spine-facing edge | all | 795 of 795 on the north edge | `make check-targets-tile` |
 | Top channels between tiles | at most 12 um | 10.71 to 10.85 um | runs engine-4 to engine-6, floorplan report |
-| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,678 at most; top 8 x 1,876 at most on clk and 1 x 105 on hclk | runs tile-4 and engine-6, chain reports |
-| SLVT share | at most 28% | tile 19.3%; engine 19.7% | runs tile-6 and engine-6 |
+| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,678 at most; top 8 x 1,876 at most on clk and 1 x 105 on hclk | runs tile-4 and engine-9, chain reports |
+| SLVT share | at most 28% | tile 19.3%; engine 20.1% after its clock tree | runs tile-6 and engine-10 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
-| Top cells (size check) | 60,000 logic cells | 71,193 (77,791 with buffers) | `--only size` on the synthesis of commit cc3e37e; open |
+| Top cells (size check) | 60,000 logic cells | 70,860 | full `signoff run` on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics | run tile-6, routed |
-| Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | not met: register arrivals 580 to 877 ps with the tile pins 240 ps earlier, on tile views of its clock-tree database (620 to 1,413 ps before the own trunk) | runs engine-7 and engine-8, `runs/engine_clock.rst`; open |
-| Engine global routing overflow | 0 | 6,578 on the placed engine (was 390,657 before the router's layer range reached M8) | `runs/engine_routing.rst` |
+| Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | not measured: `make flat-timing` ran on the routed levels and failed before timing (2,593 partially annotated drivers); after the tree on placement parasitics the top's flops and memories reach 627 to 660 ps and the tile pins 393 to 411 ps, so the tile flops (190.7 to 280.5 ps inside) reach about 692 ps | run engine-10, `runs/engine_clock.rst`; open |
+| Engine global routing overflow | 0 | 39,592 after the clock tree and its 18,208 hold buffers (7,697 at placement) | run engine-10, `runs/engine_routing.rst`; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | not analyzed yet | |
-| Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine not routed | run tile-6, full `signoff run signoff/tile.toml` |
-| Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; gatesim, routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending` | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass, over 39,592 of global-routing overflow | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs, `--only gatesim`) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
+| Full sign-off, engine | SIGNOFF PASS | E_SIGNOFF | run engine-10 |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -56,64 +64,72 @@ are estimates.
   design review table (DR-1 to DR-15 and the cases of a second reading).
 - Murphi models of the semaphore and dQ staging order (`make model`).
 - Bit-exact reference model in Python with its tests and vector generator.
-- Full-size RTL of every unit, with the memories behind wrappers.
+- Full-size RTL of every unit, with the memories behind wrappers; RTL
+  freeze at commit 97e789c.
 - The engine's self-checking testbench, written from the specification:
   twelve runs, all passing, with the workload at 128 products per cycle.
   Mutants at both levels are over their bars; the survivors are listed under
-  Open.
+  Open. Gate-level runs pass on the tile (24 of 24, on its synthesis and
+  final netlists) since the assertions wait for a reset to reach their unit.
 - Coverage runs in CI at both levels.
 - Constraints of both levels in both modes; early sign-off of both levels;
   the functional-mode cut of the scan ports rests on a structural proof
   (`make scan-cut-proof`).
-- The engine placed on its floorplan within the placement aim: run engine-6
-  (RTL cc3e37e, four-stage quad and final adders in the merge tree) at
-  +10.0 ps on placement parasitics and -30.9 ps on global-route parasitics.
-- Global routing of the engine over the tile rows: the router blocked M7
-  over the tiles while M7 was the top of its range; the range now reaches M8
-  at zero capacity (`runs/engine_routing.rst`).
-- Tile flow to GDS with a database saved at each stage: run tile-6 routed
-  with detailed routing bounded to five passes, filled, streamed out, its
-  LEF and its slow, typical and fast Liberty written a corner to a session,
-  and a first full `signoff run` on it (verdicts under Open).
-- Engine flow through placement, and a clock stage that runs end to end
-  (own trunk from the southwest port, tiles tapped early by their insertion
-  delay, clock gates at their registers, own balancing); the engine's
-  finishing stage tried on an earlier database.
-- Checks of the project's own: four-state reset simulation
-  (`tests/four_state/run.sh`), floorplan and scan targets
-  (`scripts/check_targets.tcl`), scan shift through every chain
-  (`make scan-shift-tile`, `scan-shift-engine`), tile latency
-  (`make tile-latency`), SLVT share and register loads
-  (`make cell-checks-tile`, `cell-checks-engine`), stage slack
-  (`make stage-slack-tile`) and flat timing (`make flat-timing`). On the
-  routed tile: SLVT 19.3% and at most 19 loads a register (pass), stage
-  spread 153.2 ps (fails, listed). Flat timing waits for a routed engine.
+- The engine placed on its floorplan within the placement aim: run engine-9
+  (RTL 97e789c) at +11.4 ps on placement parasitics.
+- Both levels to GDS from committed scripts, each with a full `signoff run`
+  verdict: the tile (run tile-6, routed with detailed routing bounded to
+  five passes) and the engine (run engine-10: own clock tree, global
+  routing, detailed routing bounded to one pass, fill and a GDS with the
+  tile's GDS in it). Neither is clean; every miss is in `signoff/pending`
+  and under Open.
+- Checks of the project's own on the routed levels: SLVT share and
+  register loads (tile 19.3% and 19 loads at most; engine 20.1% and 12
+  loads at most: pass), floorplan targets on the finished engine (die,
+  tile rows and orientation, pins facing the spine, channels 10.71 to
+  10.85 um: pass), stage slack (tile: fails, listed) and flat timing (ran
+  and failed before timing, since the engine's SPEF names nets of the
+  clock stage that reading it back does not find: listed). The four-state
+  reset simulation and the tile latency check run in CI; the scan shift
+  through every chain and the scan-cut proof ran on the stitched and placed
+  databases of earlier runs.
 
 ### Open
 
-- The tile's routing is not clean: detailed routing bounded to five passes
-  left 51 markers (run tile-6; the fourth and fifth passes took the count
-  from 5,934 to 51, so a bound near ten passes should converge), and the
-  routing is densest toward the pin edge, where the placer's padded
-  utilization of 80.4% of the core shows (`runs/tile_route.rst`). Its full
-  sign-off fails gatesim, routing, lvs, slack, clocks and electrical, each
-  in `signoff/pending`; the gate-level runs stop on an engine assertion that
-  fires before the first reset when the registers start random or all ones.
-  The stage-slack table after routing spreads 153.2 ps against 90 ps.
-- The engine's clock tree (run engine-8, `runs/engine_clock.rst`): register
-  arrivals 580 to 877 ps with tile pins 240 ps earlier, against 600 ps of
-  flat insertion; after repair -389.4 ps setup (the `rst_n` port budget,
-  which counts from the mean clock arrival) and -24.7 ps hold at FF. It ran
-  on tile views from the tile's clock-tree database, since no routed tile
-  existed; no equivalence check has run on its split clock gates.
-- The engine's routing, GDS and full sign-off; the hand-off views
-  (`make handoff`); flat timing and the 24-load check after routing.
-- The top's cell count against the size bar (71,193 against 60,000).
+- The engine's timing after routing (run engine-10, extracted parasitics):
+  setup -525.1 ps (TNS -103.0 ns) at SS and hold -201.2 ps at FF. Its
+  worst paths after the tree are the merge tree's clock-gate enables, which
+  take `u_tile0`'s output valid straight into the gates of 34 copies along
+  700 um of spine (-344 ps): taking the enable from a register a cycle
+  ahead is the RTL change that this report calls for. Tile outputs into
+  the first stage of the pair adders follow (-159 ps). Hold needed 18,208
+  buffers at the tree, where neighbouring flops of scan chains and feeder
+  shift registers sit on different clock nodes (up to 87 ps apart at FF).
+- The engine's routing: global routing overflow 39,592 after the tree
+  (7,697 at placement), and detailed routing bounded to one pass left
+  163,709 markers; routing, LVS, DRC and the electrical checks fail on
+  them (`runs/engine_routing.rst`). No repair ran on global-route
+  parasitics (none made progress in eight minutes).
+- Flat insertion delay: the tile flops reach about 692 ps against 600 ps
+  after the tree (`runs/engine_clock.rst`); `make flat-timing` could not measure it, since 2,593 drivers of the routed engine are only partly annotated from its SPEF (nets of the clock stage named in it are not found when it is read back).
+- The tile's routing is not clean (51 markers, 6 LVS shorts, run tile-6),
+  and its sign-off fails slack, clocks and electrical. An ECO stage on the
+  routed tile (`make tile-eco`: port-register clock tap, slew, setup and
+  hold repair, routing again) ran once (tile-7) and was stopped in the
+  router's third pass at 2,634 markers to give the machine to the engine;
+  it is not yet in the chain to `tile-final` (`runs/tile_route.rst`).
+- The tile's stage-slack table spreads 153.2 ps against 90 ps (stage 0,
+  `in_seg` into the lane selects, -100.5 ps): an RTL change (decode a cycle
+  earlier) or a new port budget.
+- The top's cell count against the size bar (70,860 in sign-off's count at 97e789c, against 60,000).
+- The engine's views for integration (`make engine-views`, LEF and a
+  Liberty a corner to a session) are written but have not run; `make
+  handoff` needs them.
+- No equivalence check has run on the clock gates that the engine's tree
+  stage splits and resizes.
 - Mutant survivors judged equivalent at the ports: the tile's `out_acc`
   reset value (a tile port that no engine port shows), and at the engine the
   broadcast-source clock-gate reset term and tile 0's `last[10]` stuck at 1.
-- RTL freeze: not declared; the assertions' start before the first reset
-  (gate-level runs) and the tile's stage balance call for RTL changes first.
 
 ## Using the repository
 
@@ -129,11 +145,17 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 | `make engine` | Engine flow to GDS (stages through placement read the tile's early views from its placed database) |
 | `make signoff` | Both levels to GDS, the `signoff` command on each, then every check of the project's own (`own-checks`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make tile-eco` | ECO round on the routed tile (not yet in the chain to `tile-final`) |
+| `make engine-views` | The engine's LEF and Liberty a corner to a session, from its finished database |
 | `make model` | Murphi models of the semaphore and staging order (outside CI) |
 | `tests/four_state/run.sh` | Four-state reset simulation |
 | `signoff run signoff/engine.toml` | Sign-off of the engine (needs a routed database; `-D engine_build=` and `-D tile_views=` point it at other folders) |
 
 Build results go to `build/`, which no commit holds; `make` rebuilds them
-from the committed files. `TILE_ROUTE_END_ITER=N` bounds the tile's detailed
-routing to passes 0 to N (run tile-6 used 4); left empty, the settings'
-bound of 64 holds.
+from the committed files. `TILE_ROUTE_END_ITER=N` and
+`ENGINE_ROUTE_END_ITER=N` bound each level's detailed routing to passes 0
+to N (run tile-6 used 4, run engine-10 used 0); left empty, the settings'
+bound of 64 holds. A stage reruns when its inputs, its command line
+(`THREADS` included) or its outputs change: runs tile-6 and engine-10 used
+`THREADS=12` for the tile's routing, 14 for the engine's and 8 for the
+engine's other stages.
