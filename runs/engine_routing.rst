@@ -119,3 +119,15 @@ warned (GUI-0066) that the map had not been populated when the image was
 requested, so the picture is not yet confirmed as the router's congestion;
 it shows the tile rows fully used and the spine's middle and the
 north-south channels as the busiest places outside them.
+
+Checks of the project's own on run engine-10: ``make cell-checks-engine``
+passes (SLVT 23,266 of 115,784 cells, 20.1%; at most 12 loads a register);
+``make check-targets-engine`` on the finished database passes (die 750.276 x
+443.070 um, tiles R0/MX in two rows at a pitch of 148.554 um, 6,360 tile pins
+facing the spine, channels 10.71 to 10.85 um). ``make flat-timing`` read the
+routed engine and the routed tile (run tile-6) into sta and stopped before
+timing at both corners: 2,593 of the engine's drivers are partly annotated
+(53,606 SPEF warnings), because ``clock_buffer_at`` and the delay chains of
+``flow/engine/clock_trunk.tcl`` give a buffer and the net it drives one name
+(``clkdelay_1995`` is both), and SPEF's ``instance:pin`` and ``net:node``
+forms cannot tell them apart when the file is read back.

@@ -88,8 +88,9 @@ are estimates.
   loads at most: pass), floorplan targets on the finished engine (die,
   tile rows and orientation, pins facing the spine, channels 10.71 to
   10.85 um: pass), stage slack (tile: fails, listed) and flat timing (ran
-  and failed before timing, since the engine's SPEF names nets of the
-  clock stage that reading it back does not find: listed). The four-state
+  and failed before timing: the engine's clock stage names nets after the
+  buffers that drive them, which its SPEF cannot tell apart when read
+  back: listed). The four-state
   reset simulation and the tile latency check run in CI; the scan shift
   through every chain and the scan-cut proof ran on the stitched and placed
   databases of earlier runs.
@@ -111,7 +112,7 @@ are estimates.
   them (`runs/engine_routing.rst`). No repair ran on global-route
   parasitics (none made progress in eight minutes).
 - Flat insertion delay: the tile flops reach about 692 ps against 600 ps
-  after the tree (`runs/engine_clock.rst`); `make flat-timing` could not measure it, since 2,593 drivers of the routed engine are only partly annotated from its SPEF (nets of the clock stage named in it are not found when it is read back).
+  after the tree (`runs/engine_clock.rst`); `make flat-timing` could not measure it, since 2,593 drivers of the routed engine are only partly annotated from its SPEF: the clock stage names nets after the buffers that drive them (`clkdelay_1995` is both), and SPEF's `instance:pin` and `net:node` forms cannot tell them apart.
 - The tile's routing is not clean (51 markers, 6 LVS shorts, run tile-6),
   and its sign-off fails slack, clocks and electrical. An ECO stage on the
   routed tile (`make tile-eco`: port-register clock tap, slew, setup and
