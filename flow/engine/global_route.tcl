@@ -1,4 +1,4 @@
-# Engine global routing, repair on its parasitics, and antenna repair
+# Engine global routing and antenna repair
 
 source flow/common/setup.tcl
 source flow/common/checks.tcl
@@ -31,7 +31,6 @@ puts "global route: non-default rule taken off $ndr_nets nets"
 # Overflow stays over the tile rows after the placement stage's iterations (7,697 at run engine-9's
 # placement); five extra iterations, two to three minutes each, bound the stage's time, and detailed
 # routing takes what is left.
-pin_access
 tee -file $report_dir/6_2_route_global.log [list global_route -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $report_dir/6_2_route_congestion.rpt -verbose]
 set overflow ""
@@ -49,19 +48,9 @@ estimate_parasitics -global_routing
 hold_test_controls
 report_engine_corners global_route 6_2_global_route "global route parasitics"
 
-# Repair on global route parasitics: setup in functional mode, hold with the shift paths in view
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_utilization $repair_utilization
-free_test_controls
-repair_design -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-
-# Legalize the repairs and route the nets that moved
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_2_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-hold_test_controls
-report_engine_corners global_route 6_2_global_route_repaired "global route parasitics, after repair"
+# No repair on these parasitics. On run engine-10 (overflow 40,134; setup -436.4 ps at SS, hold -203.4 ps
+# at FF) setup repair made no step in eight minutes on 735 endpoints, so this first pass routes the tree
+# and the placement's repairs as they stand and leaves timing to an ECO on the routed database.
 
 # Repair antennas by the technology LEF's rules
 repair_antennas -iterations 5
