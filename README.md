@@ -20,7 +20,7 @@ come from commit cc3e37e and the bench and gate-level figures from 97e789c,
 whose RTL differs only in when the assertions start; the implementation
 figures come from the runs named. No level is signed off: the tile is
 routed with markers left from a bounded detailed routing and has its GDS,
-views and a full sign-off verdict; the engine is routed with one bounded pass of detailed routing and has its GDS and a first full sign-off verdict (see Open).
+views and a full sign-off verdict; the engine is routed with one bounded pass of detailed routing and has its GDS; its full sign-off run had not ended when this stop landed (see Open).
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Two reports already give one (see
@@ -52,7 +52,7 @@ gates.
 | Static IR drop, top share | 2% | not analyzed yet | |
 | Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass, over 39,592 of global-routing overflow | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs, `--only gatesim`) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
-| Full sign-off, engine | SIGNOFF PASS | E_SIGNOFF | run engine-10 |
+| Full sign-off, engine | SIGNOFF PASS | no verdict yet: the full run (started 00:19) had reached lock, design, bench, coverage, placement, mutants and grid (pass) and size (open, 70,860 cells) and was still in its DRC windows when this stop landed; routing, LVS, timing and the rest have no verdict (a timing-only run started beside it had not reported either) | run engine-10 (`runs/excerpts/engine_10_signoff.txt`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -77,12 +77,12 @@ are estimates.
   (`make scan-cut-proof`).
 - The engine placed on its floorplan within the placement aim: run engine-9
   (RTL 97e789c) at +11.4 ps on placement parasitics.
-- Both levels to GDS from committed scripts, each with a full `signoff run`
-  verdict: the tile (run tile-6, routed with detailed routing bounded to
-  five passes) and the engine (run engine-10: own clock tree, global
-  routing, detailed routing bounded to one pass, fill and a GDS with the
-  tile's GDS in it). Neither is clean; every miss is in `signoff/pending`
-  and under Open.
+- Both levels to GDS from committed scripts: the tile (run tile-6, routed
+  with detailed routing bounded to five passes, with a full `signoff run`
+  verdict) and the engine (run engine-10: own clock tree, global routing,
+  detailed routing bounded to one pass, fill and a GDS with the tile's GDS
+  in it). Neither is clean; the misses are in `signoff/pending` and under
+  Open.
 - Checks of the project's own on the routed levels: SLVT share and
   register loads (tile 19.3% and 19 loads at most; engine 20.1% and 12
   loads at most: pass), floorplan targets on the finished engine (die,
@@ -106,10 +106,14 @@ are estimates.
   the first stage of the pair adders follow (-159 ps). Hold needed 18,208
   buffers at the tree, where neighbouring flops of scan chains and feeder
   shift registers sit on different clock nodes (up to 87 ps apart at FF).
+- The engine's full `signoff run` verdict: the run on engine-10 passed
+  lock, design, bench, coverage, placement, mutants and grid and left size
+  open, but had not ended (DRC windows) when this stop landed, so routing,
+  LVS, DRC, gate-level, equivalence, timing and the other checks have no
+  verdict at the engine yet.
 - The engine's routing: global routing overflow 39,592 after the tree
   (7,697 at placement), and detailed routing bounded to one pass left
-  163,709 markers; routing, LVS, DRC and the electrical checks fail on
-  them (`runs/engine_routing.rst`). No repair ran on global-route
+  163,709 markers (`runs/engine_routing.rst`). No repair ran on global-route
   parasitics (none made progress in eight minutes).
 - Flat insertion delay: the tile flops reach about 692 ps against 600 ps
   after the tree (`runs/engine_clock.rst`); `make flat-timing` could not measure it, since 2,593 drivers of the routed engine are only partly annotated from its SPEF: the clock stage names nets after the buffers that drive them (`clkdelay_1995` is both), and SPEF's `instance:pin` and `net:node` forms cannot tell them apart.
