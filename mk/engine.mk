@@ -115,8 +115,8 @@ engine-views: engine-final
 # Filler, then the GDS by KLayout with the tile's GDS
 engine-final: engine-route
 	@$(STAGE) engine-final $(ENGINE)/logs/6_final.log \
-	  --in "$(ENGINE)/6_2_route.odb flow/engine/final.tcl flow/finish/stream.tcl $(ENGINE_TCL) $(TILE)/6_final.gds" \
-	  --out "$(ENGINE)/6_final.odb $(ENGINE)/6_final.gds" -- \
+	  --in "$(ENGINE)/6_2_route.odb flow/engine/final.tcl flow/finish/stream.tcl flow/finish/names.tcl $(ENGINE_TCL) $(TILE)/6_final.gds" \
+	  --out "$(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/6_final.spef" -- \
 	  $(ENGINE_ENV) $(OPENROAD) flow/engine/final.tcl
 	@cat $(ENGINE)/reports/6_final.txt
 

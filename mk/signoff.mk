@@ -42,7 +42,7 @@ handoff: tile-final tile-views engine-final engine-views
 	cp $(TILE)/6_final.gds $(TILE)/fab_tile.lef $(TILE)/fab_tile_slow.lib $(TILE)/fab_tile_typ.lib \
 	  $(TILE)/fab_tile_fast.lib $(TILE)/6_2_route.spef constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
 	cp $(ENGINE)/6_final.gds $(ENGINE)/fab_engine.lef $(ENGINE)/fab_engine_slow.lib $(ENGINE)/fab_engine_typ.lib \
-	  $(ENGINE)/fab_engine_fast.lib $(ENGINE)/6_2_route.spef constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
+	  $(ENGINE)/fab_engine_fast.lib $(ENGINE)/6_final.spef constraints/engine_func.sdc constraints/engine_shift.sdc $(HANDOFF)/engine/
 	env NETLIST_DB=$(TILE)/6_final.odb NETLIST=$(HANDOFF)/tile/fab_tile.v $(OPENROAD) scripts/write_netlist.tcl
 	env NETLIST_DB=$(ENGINE)/6_final.odb NETLIST=$(HANDOFF)/engine/fab_engine.v $(OPENROAD) scripts/write_netlist.tcl
 	@ls -l $(HANDOFF)/tile $(HANDOFF)/engine

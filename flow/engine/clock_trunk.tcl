@@ -151,7 +151,7 @@ proc place_clock_gates {clock_port} {
 }
 
 # Build a chain of buffers from a clock port through points in um and return the net at its end
-# The port's loads move to the last buffer.
+# The port's loads move to the last buffer. Each buffer drives a net of its name with _n added.
 proc build_clock_trunk {port_name master_name points} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -163,7 +163,7 @@ proc build_clock_trunk {port_name master_name points} {
     lassign $point x y
     set name ${port_name}_trunk_$index
     set inst [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_n]
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
@@ -287,7 +287,7 @@ proc delay_loads {net loads count master_name} {
   for {set i 0} {$i < $count} {incr i} {
     set name clkdelay_[incr ::clock_delay_count]
     set inst [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_n]
     $out setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
@@ -436,13 +436,14 @@ proc tile_insertion_delay {liberty} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Put a buffer at a point in um on a net and return the net that it drives
+# Put a buffer at a point in um on a net and return the net that it drives, named after the buffer
+# with _n added (a net and an instance of one name break the netlist and SPEF)
 proc clock_buffer_at {net master_name x y name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [off_macros [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [expr {2 * $dbu}]] x y
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_n]
   $out setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out

@@ -4,8 +4,13 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/engine/settings.tcl
 source flow/finish/stream.tcl
+source flow/finish/names.tcl
 
 read_db $build_dir/6_2_route.odb
+
+# Names that the netlist and SPEF can carry (the clock stage of run engine-10 named nets after their
+# buffers, and timing repair after the tree cloned two clock gates under names with flat dividers)
+lassign [separate_names] shared divider_nets divider_insts
 
 # Fill the rows
 fill_rows $filler_cells
@@ -15,6 +20,10 @@ save_stage 6_final
 set def [file normalize $build_dir/6_final.def]
 write_def $def
 lassign [count_fill] cells fillers
+
+# Parasitics of the finished engine, with its final names, for flat timing and the hand-off
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/6_final.spef
 
 # Stream the DEF out with the kit's cells and the tile's GDS. The memory macros have an abstract only,
 # so their cells stay empty.
@@ -35,5 +44,7 @@ set empty [stream_gds $def $lefs $gds_files $build_dir/6_final.gds $memory_macro
 set file [open $report_dir/6_final.txt w]
 puts $file [format "final: %d cells and %d filler cells, %d memory abstracts left empty, GDS %.1f MB" \
   $cells $fillers $empty [expr {[file size $build_dir/6_final.gds] / 1.0e6}]]
+puts $file [format "final: renamed %d nets named as an instance, %d nets and %d instances with a flat divider" \
+  $shared $divider_nets $divider_insts]
 close $file
 puts [exec cat $report_dir/6_final.txt]
