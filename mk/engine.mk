@@ -108,7 +108,7 @@ engine-views: engine-final
 	@for view in lef slow typ fast; do \
 	  out=$(ENGINE)/fab_engine_$$view.lib; [ $$view = lef ] && out=$(ENGINE)/fab_engine.lef; \
 	  $(STAGE) engine-view-$$view $(ENGINE)/logs/7_view_$$view.log \
-	    --in "$(ENGINE)/6_final.odb $(ENGINE_VIEW_SOURCES)" --out "$$out" -- \
+	    --in "$(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(ENGINE_VIEW_SOURCES)" --out "$$out" -- \
 	    $(ENGINE_ENV) VIEW=$$view $(OPENROAD) flow/engine/views.tcl || exit 1; \
 	done
 

@@ -28,12 +28,8 @@ foreach macro $memory_macros {
 read_db $source_db
 source $platform_dir/setRC.tcl
 
-# Annotate the routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-set spef $build_dir/views_${view}.spef
-write_spef $spef
-read_spef $spef
+# Annotate the parasitics that the final stage extracted
+read_spef $build_dir/6_final.spef
 
 # Read the functional constraints without the port drivers, which the model would count into every arc
 set sdc [open $func_sdc]
