@@ -25,8 +25,8 @@ to 9 on a 15-core machine, a run took 44 s with the list kept and 75 to
 loaded run and 26 to 30 s under that load, and the simulation takes about
 18 s.
 
-Icarus 13 stops with an error at each of the RTL's 19 concurrent
-assertions (``assert property``). The script compiles with ``-g2012
+Icarus 13 stops with an error at each of the RTL's concurrent assertions
+(``assert property``, on 31 lines of the RTL). The script compiles with ``-g2012
 -gsupported-assertions``, which skips them and keeps immediate assertions. ``-gno-assertions`` also compiles,
 but it would drop immediate assertions too. A probe showed that neither
 option evaluates a concurrent assertion, so those assertions are not

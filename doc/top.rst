@@ -352,6 +352,10 @@ Sequencer and dQ path:
   ``dq_key_index[7:0]`` (local j) and ``dq_key_number[7:0]`` (global J):
   a dQ phase begins. Its tile outputs follow ``TILE_LATENCY`` cycles after
   each issue, tagged ``out_phase`` = dQ.
+* ``dq_result_next`` (sequencer): tile 0 presents a dQ result in the next
+  cycle. It is decoded from the sequencer's result tags, one stage before
+  the stage that the assertion ``a_valid`` compares with the tiles'
+  ``out_valid``.
 * Tile outputs go to both units. The sequencer takes S, dP, dV and dK
   results, and the dQ path takes dQ results.
 
@@ -402,3 +406,18 @@ the rules, in its section on the staged dQ.
    * - ``merge_busy``
      - stage
      - A half beat is in the operand registers or the final adders.
+
+The tree follows its results with a valid pipeline (``valid_pipe``) and
+clocks its adders through a clock gate only while a result is on its input
+or in its first 12 stages. The final adders have a second gate, which also
+opens on ``merge_enable`` in merge mode. The clock tree clones these gates
+along the spine, so their enable comes from a register of the tree and not
+from a tile output pin. Entry 0 of the pipeline is loaded from
+``dq_result_next`` and is high in the cycles in which tile 0 presents a dQ
+result. The enable register (``tree_enable_q``) is loaded a cycle ahead
+from ``dq_result_next`` and entries 0 to 11, so it is high in exactly the
+cycles of an enable decoded from tile 0's ``out_valid``. The reset is ORed
+in after the register. Assertion ``a_valid_next`` checks entry 0 against
+tile 0's ``out_valid`` and ``out_phase``, and ``a_tree_enable`` checks the
+enable against the tile's valid and the pipeline. The tree's latency is
+unchanged.

@@ -203,6 +203,7 @@ module fab_engine
   logic [5:0]  dq_query_block;
   logic [7:0]  dq_key_index;
   logic [7:0]  dq_key_number;
+  logic        dq_result_next;
   logic         acc_out_valid;
   logic         acc_out_ready;
   logic [255:0] acc_out_data;
@@ -410,6 +411,7 @@ module fab_engine
     .dq_query_block     (dq_query_block),
     .dq_key_index       (dq_key_index),
     .dq_key_number      (dq_key_number),
+    .dq_result_next     (dq_result_next),
     .acc_out_valid      (acc_out_valid),
     .acc_out_ready      (acc_out_ready),
     .acc_out_data       (acc_out_data),
@@ -497,6 +499,7 @@ module fab_engine
     .dq_query_block (dq_query_block),
     .dq_key_index   (dq_key_index),
     .dq_key_number  (dq_key_number),
+    .dq_result_next (dq_result_next),
     .tile_out_valid (tile_out_valid[0]),
     .tile_out_phase (tile_out_phase[0]),
     .tile_out_data  (tile_out_data),

@@ -46,6 +46,17 @@ lef = "$tile_views/fab_tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "$tile_views/fab_tile_slow.lib", typical = "$tile_views/fab_tile_typ.lib", fast = "$tile_views/fab_tile_fast.lib" }
 
+# Port bits that the interface gives and the logic does not need
+[[allow]]
+what = "constant_output"
+names = ["sem_req_seq[14]", "sem_req_seq[15]"]
+reason = "the 16-bit sequence number is the query block's number (6 bits) above the key block's (8 bits), so its top two bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the register block takes a transfer on NONSEQ or SEQ, both with htrans[1] high; BUSY and IDLE differ from them in htrans[1] alone"
+
 # Scan chains 32 to 39 of the top level are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,6 +19,7 @@ module fab_dq_path
   input  logic [5:0]    dq_query_block,
   input  logic [7:0]    dq_key_index,
   input  logic [7:0]    dq_key_number,
+  input  logic          dq_result_next,
 
   // Tile outputs, valid and phase of tile 0
   input  logic          tile_out_valid,
@@ -84,6 +85,7 @@ module fab_dq_path
   logic         merge_sent;
 
   // Take dQ results only
+  // The tree checks this against dq_result_next and uses it for nothing else.
   assign tree_in_valid = tile_out_valid & (tile_out_phase == PHASE_DQ);
 
   fab_merge_tree u_merge_tree (
@@ -91,6 +93,7 @@ module fab_dq_path
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .in_valid      (tree_in_valid),
+    .in_valid_next (dq_result_next),
     .in_data       (tile_out_data),
     .out_valid     (tree_valid),
     .out_data      (tree_data),

@@ -5,6 +5,7 @@ module fab_merge_tree (
   input  logic          rst_n,
   input  logic          test_mode,
   input  logic          in_valid,
+  input  logic          in_valid_next,
   input  logic [1023:0] in_data,
   output logic          out_valid,
   output logic [127:0]  out_data,
@@ -32,8 +33,9 @@ module fab_merge_tree (
   localparam int DEPTH = PAIR_LATENCY + 2 * ADD_LATENCY + 2;
   localparam int FINAL_INPUT = DEPTH - ADD_LATENCY;
 
-  logic [DEPTH:1] valid_pipe;
+  logic [DEPTH:0] valid_pipe;
   logic           tree_busy;
+  logic           tree_enable_q;
   logic           tree_enable;
   logic           tree_clk;
   logic           mode_next;
@@ -41,19 +43,24 @@ module fab_merge_tree (
   logic           final_clk;
 
   // Track results through the tree
+  // Entry 0 is high with a result on in_data. It is loaded from the sequencer's announcement a cycle
+  // ahead, and the adders' enable is registered from the same terms, so that no tile output pin
+  // drives the gates, which the clock tree clones along the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
+      tree_enable_q <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[DEPTH-1:1], in_valid};
+      valid_pipe <= {valid_pipe[DEPTH-1:0], in_valid_next};
+      tree_enable_q <= in_valid_next | (|valid_pipe[DEPTH-2:0]);
     end
   end
 
   assign out_valid = valid_pipe[DEPTH];
-  assign tree_busy = in_valid | (|valid_pipe);
+  assign tree_busy = |valid_pipe;
 
   // Clock the adders only while a result is inside
-  assign tree_enable = in_valid | (|valid_pipe[DEPTH-1:1]) | !rst_n;
+  assign tree_enable = tree_enable_q | !rst_n;
 
   fab_clock_gate u_gate (
     .clk         (clk),
@@ -156,6 +163,10 @@ module fab_merge_tree (
     // Check that every copy follows the mode
     a_select_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) select_running == {4{merge_mode}} && select_partial == {4{merge_mode}});
   end
+
+  // Check the announcement against tile 0's output and the enable against the results inside
+  a_valid_next: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) valid_pipe[0] == in_valid);
+  a_tree_enable: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tree_enable_q == (in_valid | (|valid_pipe[DEPTH-1:1])));
 
   // Check that a tree result and a merge beat never share the final adders
   a_final_shared: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((|valid_pipe[DEPTH:FINAL_INPUT]) && merge_busy));

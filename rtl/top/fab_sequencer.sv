@@ -33,6 +33,7 @@ module fab_sequencer (
   output logic [5:0]         dq_query_block,
   output logic [7:0]         dq_key_index,
   output logic [7:0]         dq_key_number,
+  output logic               dq_result_next,
 
   // dK/dV result stream
   output logic               acc_out_valid,
@@ -278,6 +279,9 @@ module fab_sequencer (
       tag_block_end <= {tag_block_end[TILE_LATENCY-1:0], issue_block_end};
     end
   end
+
+  // Announce tile 0's dQ results one cycle ahead
+  assign dq_result_next = tag_valid[TILE_LATENCY-1] & (tag_phase[TILE_LATENCY-1] == PHASE_DQ);
 
   // Result write requests, in address order within each phase
   logic       write_valid;
