@@ -131,3 +131,58 @@ timing at both corners: 2,593 of the engine's drivers are partly annotated
 ``flow/engine/clock_trunk.tcl`` give a buffer and the net it drives one name
 (``clkdelay_1995`` is both), and SPEF's ``instance:pin`` and ``net:node``
 forms cannot tell them apart when the file is read back.
+
+Finishing again with distinct names, and flat timing (run engine-10)
+--------------------------------------------------------------------
+
+``flow/engine/final.tcl`` now renames, on the routed database and before the
+filler, every net that shares its name with an instance (2,632 on run
+engine-10, all from the clock stage) and the two nets and two instances of
+the clock gates that timing repair after the tree had cloned under names with
+an unescaped hierarchy divider (``clone_1_u_loader/u_port/u_head_gate/u_cell``,
+whose first part is no module instance). It then extracts the finished engine
+and writes ``6_final.spef``, which flat timing, the views and the hand-off
+read. ``flow/finish/names.tcl`` holds the renaming; the clock stage now names
+each buffer's net ``<buffer>_n``, so that a new tree needs none of it. The
+stage took 8 minutes at eight threads; the GDS is unchanged in size
+(683.6 MB).
+
+``make flat-timing`` then read the finished engine and the routed tile
+(run tile-6) with every driver annotated (0 partially annotated, 0 SPEF
+warnings) and timed both corners (1,111 s and 1,000 s, 10.5 and 11.3 GB at the peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat, run engine-10 with tile-6
+     - SS (setup)
+     - FF (hold)
+   * - Worst slack, ``clk``
+     - -384.4 ps, TNS -84.5 ns, 1,699 endpoints
+     - -187.8 ps, TNS -41.2 ns, 1,690 endpoints
+   * - Worst path
+     - ``u_tile0/out_valid`` into merge-tree gate copy ``u_cell_32``
+     - tile 0 to top registers (-100.6 ps across the boundary)
+   * - Top registers' clock pins
+     - 578.0 to 898.6 ps
+     - 403.2 to 717.5 ps
+   * - Memories
+     - 598.1 to 719.2 ps
+     - 410.1 to 541.5 ps
+   * - Tile flops (u_tile0 to u_tile7)
+     - 620.0 to 733.5 ps
+     - 424.9 to 542.3 ps
+   * - Insertion (limit 600 ps)
+     - 898.6 ps, fail
+     - 717.5 ps, fail
+   * - Skew (limit 100 ps)
+     - 320.7 ps, fail
+     - 314.3 ps, fail
+
+The latest clock pin at both corners is a feeder register,
+``u_sequencer/u_kv/g_feeder[2].own[137]``; on placement parasitics after
+the tree the top's pins had reached at most 660 ps. Across the tile boundary
+the worst setup is from tile 0 into the merge tree (-384.4 ps) and from the
+sequencer's scalar registers into tile 0 (-138.2 ps). Reports:
+``build/flat_timing/slow.txt`` and ``fast.txt``; excerpt
+``runs/excerpts/engine_10_flat_timing.txt``.
