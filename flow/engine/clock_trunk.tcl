@@ -1,21 +1,46 @@
 # Engine clock trunk, gates and balance
 
-# Return the spine's south and north edges: the top of the south tiles and the bottom of the north tiles
-proc spine_edges {} {
+# Return the bottom and top of the south tile row and of the north tile row, in dbu
+proc tile_row_edges {} {
   global tile_master
-  set south_top {}
-  set north_bottom {}
+  set south {}
+  set north {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} continue
     set box [$inst getBBox]
     lassign [[$inst findITerm clk] getAvgXY] found x y
     if {$y < [expr {([$box yMin] + [$box yMax]) / 2}]} {
-      lappend north_bottom [$box yMin]
+      lappend north [$box yMin] [$box yMax]
     } else {
-      lappend south_top [$box yMax]
+      lappend south [$box yMin] [$box yMax]
     }
   }
-  return [list [tcl::mathfunc::max {*}$south_top] [tcl::mathfunc::min {*}$north_bottom]]
+  return [list [tcl::mathfunc::min {*}$south] [tcl::mathfunc::max {*}$south] \
+    [tcl::mathfunc::min {*}$north] [tcl::mathfunc::max {*}$north]]
+}
+
+# Return the spine's south and north edges: the top of the south tiles and the bottom of the north tiles
+proc spine_edges {} {
+  return [lrange [tile_row_edges] 1 2]
+}
+
+# Return the clock region of a point in dbu: its band up the die and the nearest node column
+# The bands are the logic south of the tile rows, beside the south row, the spine, beside the north row
+# and north of the rows, so that no region reaches across a tile row.
+proc clock_region {x y edges node_x} {
+  set band 0
+  foreach edge $edges {
+    if {$y >= $edge} {
+      incr band
+    }
+  }
+  set nearest [lindex $node_x 0]
+  foreach column $node_x {
+    if {abs($column - $x) < abs($nearest - $x)} {
+      set nearest $column
+    }
+  }
+  return [list [lindex {south south_row spine north_row north} $band] $nearest]
 }
 
 # Return the centre of the spine: midway between the tile rows, over the mean of the tiles' clock pins
@@ -195,44 +220,50 @@ proc points_along {corners step} {
   return $points
 }
 
-# Split a clock gate whose registers spread over more than span um, or number more than fanout, into copies,
-# each at the centre of its share of the registers along the longer side
-# One gate drives the merge tree's 4,240 registers along the whole spine, and the tree below that single
-# ICGx1 was ten buffers deep.
-proc split_clock_gate {inst span fanout} {
+# Split a clock gate by the clock regions of its registers, and further where a region holds more than
+# fanout registers or spreads over more than span um, each copy taking a slice along the longer side
+# A copy of the merge tree's gate cut along the spine alone took registers from the spine and from the
+# strip south of the tiles, 150 um apart, and its tree reached across the tile row.
+proc split_clock_gate {inst span fanout edges node_x} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [[$inst findITerm GCLK] getNet]
-  set sinks {}
+  set groups [dict create]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
+    lassign [sink_location $iterm] x y
+    dict lappend groups [clock_region $x $y $edges $node_x] [list $iterm $x $y]
+  }
+  set parts {}
+  dict for {region sinks} $groups {
+    set width [expr {[lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]}]
+    set height [expr {[lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]}]
+    set count [expr {max(1, int(ceil(max($width, $height) / double($span * $dbu))), int(ceil([llength $sinks] / double($fanout))))}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set share [expr {int(ceil([llength $sinks] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set slice [lrange $sinks [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+      if {[llength $slice]} {
+        lappend parts $slice
+      }
     }
-    lappend sinks [list $iterm $x $y]
   }
-  if {![llength $sinks]} {
+  if {[llength $parts] < 2} {
     return 0
   }
-  set width [expr {[lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]}]
-  set height [expr {[lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]}]
-  set count [expr {max(int(ceil(max($width, $height) / double($span * $dbu))), int(ceil([llength $sinks] / double($fanout))))}]
-  if {$count < 2} {
-    return 0
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set share [expr {int(ceil([llength $sinks] / double($count)))}]
-  for {set part 1} {$part < $count} {incr part} {
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$part"]
+
+  # Keep the first part on the gate and move each other part to a copy
+  set index 0
+  foreach slice [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set out [odb::dbNet_create $block "[$net getName]_$part"]
+    set out [odb::dbNet_create $block "[$net getName]_$index"]
     $out setSigType CLOCK
     [$copy findITerm GCLK] connect $out
-    foreach sink [lrange $sinks [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+    foreach sink $slice {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $out
@@ -240,11 +271,11 @@ proc split_clock_gate {inst span fanout} {
     $copy setLocation {*}[$inst getLocation]
     $copy setPlacementStatus PLACED
   }
-  return $count
+  return [llength $parts]
 }
 
-# Split the wide clock gates of a clock
-proc split_clock_gates {clock_port span fanout} {
+# Split the clock gates of a clock by region
+proc split_clock_gates {clock_port span fanout edges node_x} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq $clock_port} {
@@ -252,7 +283,7 @@ proc split_clock_gates {clock_port span fanout} {
     }
   }
   foreach inst $gates {
-    set count [split_clock_gate $inst $span $fanout]
+    set count [split_clock_gate $inst $span $fanout $edges $node_x]
     if {$count} {
       puts "clock trunk: [$inst getName] split into $count"
     }
@@ -308,8 +339,9 @@ proc pin_arrival {iterm} {
 }
 
 # Return the tree cells, tiles and memories below a net in breadth-first order, each as {instance input
-# parent}, macros with their arrival, tiles counted at their flops, and note the latest register on each net
-proc tree_cells_below {net tile_delay} {
+# parent}, macros with their arrival, tiles counted at their flops, memories counted later by their lead,
+# and note the latest register on each net
+proc tree_cells_below {net tile_delay memory_lead} {
   global tile_master net_latest
   set net_latest [dict create]
   set cells {}
@@ -335,6 +367,8 @@ proc tree_cells_below {net tile_delay} {
         set arrival [pin_arrival $iterm]
         if {$master eq $tile_master} {
           set arrival [expr {$arrival + $tile_delay}]
+        } else {
+          set arrival [expr {$arrival + $memory_lead}]
         }
         lappend cells [list $inst $iterm $parent $arrival]
         lappend ::sink_arrivals $arrival
@@ -351,16 +385,16 @@ proc tree_cells_below {net tile_delay} {
 
 # Delay the early branches of a clock tree to a common target, each as high in the tree as it can go
 # The target is a quantile of the registers' arrivals. A tile counts at its flops, its pin plus its
-# insertion delay, and tiles and memories can be delayed at their own pins. Each pass adds buffers
-# for the gap left, at step ps a buffer.
-proc balance_clock_tree {net tile_delay quantile tolerance step master} {
+# insertion delay, a memory at its pin plus its lead, and tiles and memories can be delayed at their own
+# pins. Each pass adds buffers for the gap left, at step ps a buffer.
+proc balance_clock_tree {net tile_delay memory_lead quantile tolerance step master} {
   global net_latest
   set target ""
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set ::sink_arrivals {}
-    set cells [tree_cells_below $net $tile_delay]
+    set cells [tree_cells_below $net $tile_delay $memory_lead]
     set sorted [lsort -real $::sink_arrivals]
     if {$target eq ""} {
       set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]

@@ -49,8 +49,23 @@ puts "cts: [llength $memories] memories taken off their clock nets"
 unset_dont_use [get_lib_cells [list $clock_buffer $node_buffer]]
 repair_clock_inverters
 
-# Split the wide clock gates, size them and place every gate at its registers
-split_clock_gates clk $clock_gate_span $gate_fanout
+# Set out the clock regions: five bands up the die and node columns over the tiles and in the channels
+# between them
+# The tiles block M1 to M6 and leave only M7 of the clock layers over them, so branches into the bands
+# south and north of the spine run down the channels.
+set channel_x [tile_channels]
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend column_x $x
+  }
+}
+set node_x [lsort -integer -unique [concat $column_x $channel_x]]
+set band_edges [tile_row_edges]
+
+# Split the clock gates by region, size them and place every gate at its registers
+split_clock_gates clk $clock_gate_span $gate_fanout $band_edges $node_x
 size_clock_gates clk $gate_cell
 place_clock_gates clk
 detailed_placement
@@ -63,7 +78,6 @@ set port_x [expr {[$port_box xMax] / double($dbu) + 1.0}]
 set port_y [expr {[$port_box yMin] / double($dbu)}]
 lassign [spine_centre] centre_x centre_y
 set centre_y [expr {$centre_y / double($dbu)}]
-set channel_x [tile_channels]
 set trunk_end [expr {[lindex $channel_x end] / double($dbu)}]
 set trunk_corners [list [list $port_x $port_y] [list $port_x $centre_y] [list $trunk_end $centre_y]]
 set trunk_net [build_clock_trunk clk $node_buffer [points_along $trunk_corners $clock_trunk_step]]
@@ -110,42 +124,32 @@ foreach inst [$block getInsts] {
   move_loads [list $iterm] [trunk_branch [nearest_trunk_tap $x]]
 }
 
-# Set out the register nodes in three bands, over the tile columns and in the channels between them
-# The tiles block M1 to M6 and leave only M7 of the clock layers over them, so branches into the bands run
-# down the channels.
-set column_x {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile_master} {
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    lappend column_x $x
-  }
-}
-set node_x [lsort -integer -unique [concat $column_x $channel_x]]
-lassign [spine_edges] south_top north_bottom
+# Hand each register to the node of its region, and each clock gate to the node of its registers' region
+# A gate went by its own place before, and the off-macro move could put it across a tile row from its
+# registers, so that neighbouring registers on a scan chain hung on nodes 120 um apart.
 set nodes [dict create]
-foreach row {south spine north} {
-  foreach x $node_x {
-    dict set nodes [list $row $x] {}
-  }
-}
-
-# Hand each register and clock gate to the nearest node of its band
 foreach iterm $trunk_loads {
   if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $tile_master} continue
-  lassign [sink_location $iterm] x y
-  set row [expr {$y < $south_top ? "south" : ($y > $north_bottom ? "north" : "spine")}]
-  set best ""
-  foreach x_node $node_x {
-    if {$best eq "" || abs($x_node - $x) < $best} {
-      set best [expr {abs($x_node - $x)}]
-      set nearest $x_node
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set xs {}
+    set ys {}
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      lassign [sink_location $sink] x y
+      lappend xs $x
+      lappend ys $y
     }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  } else {
+    lassign [sink_location $iterm] x y
   }
-  dict lappend nodes [list $row $nearest] $iterm
+  dict lappend nodes [clock_region $x $y $band_edges $node_x] $iterm
 }
 
-# Feed each node from a branch buffer at the nearest trunk tap, put its clock gates straight on the node
-# and its registers on a tap beside it
+# Feed each node from a branch buffer at the nearest trunk tap and put its clock gates straight on the node
 set taps {}
 set node_buffers {}
 set index 0
@@ -189,13 +193,33 @@ dict for {key sinks} $nodes {
       lappend node_buffers [$driver getInst]
     }
   }
-  if {[llength $registers]} {
-    set tap_net [clock_buffer_at $node_net $node_buffer $sink_x $sink_y clk_node_${index}_tap]
-    move_loads $registers $tap_net
+
+  # Put the registers on taps of at most a gate's fanout each, so that every tree below the node is as
+  # large as a gate's
+  # One tap with the 1,357 registers of the west section grew a tree three levels deep beside the gates'
+  # two.
+  set sinks {}
+  foreach iterm $registers {
+    lassign [sink_location $iterm] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set tap_count [expr {int(ceil([llength $sinks] / double($gate_fanout)))}]
+  if {$tap_count} {
+    set width [expr {[lindex [lsort -integer -index 1 $sinks] end 1] - [lindex [lsort -integer -index 1 $sinks] 0 1]}]
+    set height [expr {[lindex [lsort -integer -index 2 $sinks] end 2] - [lindex [lsort -integer -index 2 $sinks] 0 2]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set share [expr {int(ceil([llength $sinks] / double($tap_count)))}]
+  }
+  for {set part 0} {$part < $tap_count} {incr part} {
+    set slice [lrange $sinks [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    set tap_x [expr {[tcl::mathop::+ {*}[lmap sink $slice {lindex $sink 1}]] / double([llength $slice]) / $dbu}]
+    set tap_y [expr {[tcl::mathop::+ {*}[lmap sink $slice {lindex $sink 2}]] / double([llength $slice]) / $dbu}]
+    set tap_net [clock_buffer_at $node_net $node_buffer $tap_x $tap_y clk_node_${index}_tap_$part]
+    move_loads [lmap sink $slice {lindex $sink 0}] $tap_net
     lappend taps [list $x_node $tap_net]
   }
-  puts [format "cts: node %d (%s) at %.1f, %.1f um: %d clock gates, %d registers" \
-    $index $row $sink_x $sink_y [llength $gates] [llength $registers]]
+  puts [format "cts: node %d (%s) at %.1f, %.1f um: %d clock gates, %d registers on %d taps" \
+    $index $row $sink_x $sink_y [llength $gates] [llength $registers] $tap_count]
   incr index
 }
 
@@ -282,10 +306,15 @@ repair_clock_nets
 
 # Balance the compute clock's branches with propagated clocks
 # Tiles aim earlier by their own insertion delay, so that their flops line up with the top's registers.
+# Memories aim earlier by a lead, because their typical view asks 50 ps of hold on every input. On the
+# registers' target 4,341 memory inputs sat under the hold repair margin at the fast corner, down to
+# -24.3 ps, and the paths into them took 8,312 of the 13,309 hold buffers. The lead moves the same time
+# from the inputs' setup slack to the read paths'.
+set memory_clock_lead 30
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-balance_clock_tree [[$block findBTerm clk] getNet] [tile_insertion_delay [dict get $tile_lib slow]] \
+balance_clock_tree [[$block findBTerm clk] getNet] [tile_insertion_delay [dict get $tile_lib slow]] $memory_clock_lead \
   $clock_balance_quantile $clock_balance_tolerance $clock_balance_step $clock_buffer
 
 # Read the constraints again, so that port budgets count from the balanced tree
