@@ -57,6 +57,37 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the register block takes a transfer on NONSEQ or SEQ, both with htrans[1] high; BUSY and IDLE differ from them in htrans[1] alone"
 
+# Crossings between hclk and clk, and the asynchronous inputs (Plan, section "Clocks and resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_request", "u_pass_ctrl.error_toggle", "u_pass_ctrl.fabric_enable_echo", "u_pass_ctrl.pass_active", "u_pass_ctrl.start_ack", "u_pass_ctrl.step_toggle", "u_reset_clk.g_port[3].port_q", "u_reset_hclk.port_enable"]
+reason = "the start request and its acknowledge, the error and step toggles, the pass state and the port enables cross by two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_hclk.stage1"]
+reason = "the fabric reset passes through the two-flop reset synchronizer of hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage1"]
+reason = "the compute reset passes through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.reg_scale", "u_ahb_regs.reg_query_blocks", "u_ahb_regs.reg_key_blocks", "u_ahb_regs.reg_key_base"]
+to = ["u_pass_ctrl.cfg_scale", "u_pass_ctrl.cfg_query_blocks", "u_pass_ctrl.cfg_key_blocks", "u_pass_ctrl.cfg_key_base"]
+reason = "the configuration is held stable while the start request is high, and the compute side captures it behind a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the tiles' scan inputs, which feed scan flops' SI pins; functional mode holds scan_en low, so no scan input reaches a register's next state (make scan-cut-proof checks this structure)"
+
 # Scan chains 32 to 39 of the top level are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
