@@ -20,3 +20,4 @@ tile-7,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (1
 engine-10,engine,97e789c; views of the routed tile (tile-6),route,-525.1,-102951.8,-201.2,39592,163709,,142212 (with 4974459 fillers),first routed engine: global route without repair (overflow 39592; non-default rules taken off 295 clock nets) and detailed routing bounded to one pass (44 min at 14 threads; 28.6 GB); setup -525.1 ps TNS -103.0 ns and hold -193.4 ps at SS; hold -201.2 ps at FF (extracted); GDS 683.6 MB; runs/engine_routing.rst
 engine-11,engine,fde0dce; tile of tile-6 (early views),place,-0.0,-0.0,20.1,7694,,15189.9,91409,merge-tree clock-gate enable from a register (fde0dce); 77403 cells after synthesis; placement parasitics -0.0 ps; global-route parasitics -100.8 ps (TNS -1.0 ns; 38 endpoints: reset copies of u_reset_clk; read_busy; dq1 memory address); overflow 7694; SLVT 20.1%; stages floorplan to place 70 min at 8 threads beside the engine-10 sign-off
 engine-11,engine,fde0dce; views of the routed tile (tile-6),clock tree,-309.5,-23943.7,8.1,,,16968.4,104176,tree of commit after fde0dce (five regions; gates split by region; taps of at most 128 registers; memories 30 ps early): flops and memories 627.9-687.1 ps and tile pins 426.3-438.3 ps at SS on placement parasitics; 7514 hold buffers (18208 in engine-10); hold +8.1 ps at FF; the merge-tree gate enables are off the worst list; worst: loader head-gate enable (-309.5 ps); g_write[7] gate enable (-151 ps); tile outputs into lane 0's pair adders (-134 ps); 200 failing endpoints; 19 min at 8 threads
+tile-8,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO as tile-7 (same 137 added 128 resized 121 Vt swaps); started three times beside the engine-10 sign-off: stopped twice by a memory guard that protects the sign-off run (available memory under 3 GB) and once at 40% of the router's first pass (4993 markers so far at 4 threads) to give the machine to engine-11's global route; no database

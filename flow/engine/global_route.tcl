@@ -15,6 +15,13 @@ set_dont_use $flow_dont_use
 set_max_transition $max_transition [current_design]
 set_engine_routing_layers $routing_adjustment
 
+# Leave M7 at its full capacity. Over the tiles, which block M1 to M6, M7 is the only layer across the
+# tile rows, and with its capacity cut by the adjustment the router sent the crossings between the spine
+# and the memory bands down the two middle channels on M3 and M5: run engine-11's overflow was 35,225,
+# 17,000 of it vertical in those channels (6_2_route_congestion.rpt). With M7 at full capacity the same
+# tree routed with 6,544.
+set_global_routing_layer_adjustment M7 0
+
 # Take the tree builder's non-default rules off the clock nets
 # With overflow left after its extra iterations, the router drops one net's rule at a time and starts
 # the iterations again (GRT-0273), about 30 minutes a round on run engine-10.
