@@ -161,3 +161,86 @@ Open after engine-10:
   register-to-register hops in the feeders and the merge tree, at -25 ps
   with the capture clock later than the launch; not yet read further;
 * no equivalence check has run on the split and resized gates.
+
+Run engine-11: clock regions, taps by fanout, and the enable from a register
+----------------------------------------------------------------------------
+
+A reading of engine-10's databases found why neighbouring registers sat far
+apart in arrival: gates were split along their long side only (merge-tree
+copies 6 to 8 um wide and 145 to 155 um tall, 41 of 124 gates with
+registers in more than one band), each gate went to the node of its own
+place rather than its registers' (``g_feeder[2]`` copy 1 stood on the spine
+edge with registers from y 57.5 to 197.6 um, so scan neighbours
+``own[207]`` and ``own[208]``, 2 um apart, hung on nodes 31 ps apart at SS),
+one tap carried 1,357 registers and grew a tree a level deeper than a gate's,
+and 8,131 of the hold buffers counted in the database fed memory inputs,
+whose typical view asks 50 ps of hold. ``flow/engine/cts.tcl`` and
+``clock_trunk.tcl`` now:
+
+* set out five regions up the die (south, beside the south tile row, spine,
+  beside the north tile row, north) crossed with the node columns, so that
+  no region reaches across a tile row;
+* split the gates by region first, then at 128 registers or 100 um, and give
+  each gate to the node of its registers' region;
+* put a node's registers on taps of at most 128 registers each;
+* aim the memories 30 ps earlier than the registers in balancing, which
+  moves the memory inputs' 50 ps hold requirement into their setup slack.
+
+On engine-9's placement (frozen RTL) this took the flops and memories from
+92 ps to within 58 ps of each other, scan hops over 20 ps apart from 601 to
+146, and hold buffers from 18,208 to 7,345.
+
+Run engine-11 is the RTL of commit fde0dce, whose merge-tree clock-gate
+enable comes from a register loaded from the sequencer's one-cycle-ahead
+announcement instead of tile 0's output pin. Synthesis gave 77,403 cells;
+placement -0.0 ps on placement parasitics and -100.8 ps (TNS -1.0 ns) on
+its global-route parasitics, overflow 7,694. After the new tree, on
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - engine-10
+     - engine-11
+   * - Register clock pins of ``clk`` (min, max, mean)
+     - 393.1, 659.6, 633.2 ps
+     - 426.3, 687.1, 669.9 ps (the minimum is a tile pin)
+   * - Memory clock pins
+     - 626.8 to 652.2 ps
+     - 627.9 to 650.0 ps
+   * - Tile clock pins
+     - 393.1 to 411.0 ps
+     - 426.3 to 438.3 ps
+   * - Clock gates
+     - 128
+     - 161
+   * - Hold buffers, hold at FF
+     - 18,208, -25.3 ps
+     - 7,514, +8.1 ps
+   * - Setup at SS
+     - -344.4 ps, TNS -36.4 ns
+     - -309.5 ps, TNS -23.9 ns, 200 endpoints
+   * - Cells
+     - 115,784
+     - 104,176, 16,968 um2, SLVT 21.2%
+
+The merge tree's gate enables are off the list of failing endpoints. The
+worst are now the loader's head-gate enable (-309.5 ps, a gate cloned by
+timing repair), the enable of ``g_write[7]``'s gate (-151 ps) and tile
+outputs into lane 0's pair adders of the merge tree (-134 ps; 177 of the
+200 failing endpoints are in the merge tree). The stage took 19 minutes at
+eight threads.
+
+Global routing of this tree with every layer's capacity cut by 0.25, as
+the stage stood, overflowed by 35,225 (M3 23,127, M5 9,042, M7 2,608):
+setup -384.1 ps at SS and hold -74.0 ps at FF on its parasitics. The
+congestion report puts its vertical overflow in the tile rows between x 250
+and 400 um, the two middle channels, where the nets between the spine and
+the memories of the south and north bands cross the rows on M3 and M5; over
+the tiles only M7 is open, and the adjustment had cut it too. A probe with
+M7 at full capacity on the same tree routed with 6,544 overflow, and the
+stage now leaves M7 so. Engine-10's rise from 7,697 at placement to
+39,592 after the tree compares two different capacities as well: the
+placement stage's global route applies no adjustment (engine-11: 41.5
+million tracks in all, against 29.8 million in the routing stage).
