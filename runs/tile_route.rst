@@ -83,3 +83,16 @@ no database, extracted timing or sign-off came out of it, and the stage is
 not yet in the chain to ``tile-final``. An earlier attempt stopped in its
 first pass with DRT-1231 (a pin without access point) on a net it had not
 touched; dropping the neighbours' wires is the answer to that.
+
+ECO on the routed tile, stopped again (run tile-8)
+--------------------------------------------------
+
+The same stage ran three more times beside the engine's sign-off and made
+the same changes as tile-7 (137 cells added, 128 resized, 121 swapped in
+Vt, 1,595 nets to route again). A guard that stops it when the machine's
+available memory falls under 3 GB, kept to protect the sign-off run,
+stopped the first two starts (at 02:16 and 03:19, in pin access and the
+router's first pass), and the third (four threads) was stopped at 40% of
+the first pass, with 4,993 markers so far, to give the machine to the
+engine's global routing. No database came out of it; the stage is still
+not in the chain to ``tile-final``.
