@@ -244,3 +244,9 @@ stage now leaves M7 so. Engine-10's rise from 7,697 at placement to
 39,592 after the tree compares two different capacities as well: the
 placement stage's global route applies no adjustment (engine-11: 41.5
 million tracks in all, against 29.8 million in the routing stage).
+
+The global-route stage then ran on engine-11 with M7 at full capacity
+(12 minutes at eight threads): overflow 6,072 (M3 4,179, M5 968, M7 662),
+setup -399.4 ps (TNS -44.9 ns) at SS and hold -40.9 ps (TNS -8.3 ns) at FF
+on global-route parasitics. Detailed routing of engine-11 has not run: it
+took 28.6 GB on engine-10, and the engine's sign-off run held the memory.
