@@ -220,17 +220,17 @@ placement parasitics:
      - 7,514, +8.1 ps
    * - Setup at SS
      - -344.4 ps, TNS -36.4 ns
-     - -309.5 ps, TNS -23.9 ns, 200 endpoints
+     - -309.5 ps, TNS -23.9 ns, 490 endpoints
    * - Cells
      - 115,784
      - 104,176, 16,968 um2, SLVT 21.2%
 
 The merge tree's gate enables are off the list of failing endpoints. The
-worst are now the loader's head-gate enable (-309.5 ps, a gate cloned by
-timing repair), the enable of ``g_write[7]``'s gate (-151 ps) and tile
-outputs into lane 0's pair adders of the merge tree (-134 ps; 177 of the
-200 failing endpoints are in the merge tree). The stage took 19 minutes at
-eight threads.
+worst are now the loader's head-gate enable (-309.5 ps), the enable of
+``g_write[7]``'s gate (-151 ps) and tile outputs into lane 0's pair adders
+of the merge tree (-134 ps); 490 endpoints fail, 338 of them in the pair
+adders (the stage's endpoint report stops at 200). The stage took 19
+minutes at eight threads. ``runs/engine_paths.rst`` reads these paths.
 
 Global routing of this tree with every layer's capacity cut by 0.25, as
 the stage stood, overflowed by 35,225 (M3 23,127, M5 9,042, M7 2,608):

@@ -19,7 +19,7 @@ engine-10,engine,97e789c; views of the routed tile (tile-6),clock tree,-344.4,-3
 tile-7,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),ECO on tile-6's routed database: port-register clock tap and slew/setup/hold repair (137 added 128 resized 121 Vt swaps; estimates before routing +20.1 ps setup +5.3 ps hold); routing of 1595 nets: passes 0-2 left 15416 3311 and 2634 (at 80%) markers at about 25 min a pass on 6 threads; stopped in pass 2 for the engine's routing; no database
 engine-10,engine,97e789c; views of the routed tile (tile-6),route,-525.1,-102951.8,-201.2,39592,163709,,142212 (with 4974459 fillers),first routed engine: global route without repair (overflow 39592; non-default rules taken off 295 clock nets) and detailed routing bounded to one pass (44 min at 14 threads; 28.6 GB); setup -525.1 ps TNS -103.0 ns and hold -193.4 ps at SS; hold -201.2 ps at FF (extracted); GDS 683.6 MB; runs/engine_routing.rst
 engine-11,engine,fde0dce; tile of tile-6 (early views),place,-0.0,-0.0,20.1,7694,,15189.9,91409,merge-tree clock-gate enable from a register (fde0dce); 77403 cells after synthesis; placement parasitics -0.0 ps; global-route parasitics -100.8 ps (TNS -1.0 ns; 38 endpoints: reset copies of u_reset_clk; read_busy; dq1 memory address); overflow 7694; SLVT 20.1%; stages floorplan to place 70 min at 8 threads beside the engine-10 sign-off
-engine-11,engine,fde0dce; views of the routed tile (tile-6),clock tree,-309.5,-23943.7,8.1,,,16968.4,104176,tree of commit after fde0dce (five regions; gates split by region; taps of at most 128 registers; memories 30 ps early): flops and memories 627.9-687.1 ps and tile pins 426.3-438.3 ps at SS on placement parasitics; 7514 hold buffers (18208 in engine-10); hold +8.1 ps at FF; the merge-tree gate enables are off the worst list; worst: loader head-gate enable (-309.5 ps); g_write[7] gate enable (-151 ps); tile outputs into lane 0's pair adders (-134 ps); 200 failing endpoints; 19 min at 8 threads
+engine-11,engine,fde0dce; views of the routed tile (tile-6),clock tree,-309.5,-23943.7,8.1,,,16968.4,104176,tree of commit after fde0dce (five regions; gates split by region; taps of at most 128 registers; memories 30 ps early): flops and memories 627.9-687.1 ps and tile pins 426.3-438.3 ps at SS on placement parasitics; 7514 hold buffers (18208 in engine-10); hold +8.1 ps at FF; the merge-tree gate enables are off the worst list; worst: loader head-gate enable (-309.5 ps); g_write[7] gate enable (-151 ps); tile outputs into lane 0's pair adders (-134 ps); 490 failing endpoints (338 in the pair adders); 19 min at 8 threads
 tile-8,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO as tile-7 (same 137 added 128 resized 121 Vt swaps); started three times beside the engine-10 sign-off: stopped twice by a memory guard that protects the sign-off run (available memory under 3 GB) and once at 40% of the router's first pass (4993 markers so far at 4 threads) to give the machine to engine-11's global route; no database
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route (M7 at 0.25),-384.1,-48511.7,-74.0,35225,,,,global route with every layer's capacity cut by 0.25: overflow 35225 (M3 23127; M5 9042; M7 2608); of the congestion report's overflow 17000 is vertical in the tile rows at x 250-400 (the two middle channels); setup -384.1 ps at SS and hold -74.0 ps at FF on global-route parasitics; a probe with M7 at full capacity (same tree; 7.7 min) routed with 6544
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route,-399.4,-44875.9,-40.9,6072,,,,global-route stage with M7 at full capacity (M2-M6 at 0.25): overflow 6072 (M3 4179; M5 968; M7 662) against 35225; non-default rules off 395 clock nets; setup -399.4 ps (TNS -44.9 ns) and hold -7.3 ps at SS; hold -40.9 ps (TNS -8.3 ns) at FF on global-route parasitics; 12 min at 8 threads; detailed routing not run (the engine's sign-off run held the memory)
