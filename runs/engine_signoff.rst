@@ -99,10 +99,16 @@ beside it. Verdicts, with the run's seconds:
    * - constrained (19 of 19), exceptions (3 of 3), sdc (21 of 21), all at
        11,639 s
      - pass
-   * - routing, macros, levels, goals
+   * - macros (12,320 s)
+     - fail: the tile's LEF given to sign-off (the routed tile's) differs in
+       12 items from the one in the engine's layout, obstructions on the
+       implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN and more); the engine's
+       floorplan read the placed tile's early abstract, most likely the
+       source
+   * - routing, levels, goals
      - no verdict: the routing check was still in its strips of the die
-       (its fifth, ``tile17-4``, at 06:40) when work stopped, and the other
-       three had not reported either
+       (the tenth, ``tile17-9``, at 06:56) when work stopped, and the other
+       two had not reported either
 
 The power check's note: activity comes from a run without cell delays, so
 glitch power is left out, and each tile counts with the 19.58 mW of its own

@@ -23,10 +23,11 @@ signed off: the tile is routed with markers left from a bounded detailed
 routing and has its GDS, views and a full sign-off verdict; the engine
 (run engine-10) is routed with one bounded pass of detailed routing and has
 its GDS, its views and sign-off verdicts on every check but routing, lvs,
-macros, levels and goals, which did not end, and drc, which could not run
+levels and goals, which did not end, and drc, which could not run
 (see Open). Each run's commit is in `runs/runs.csv`; this page's figures
-stand at commit CI_COMMIT, on a clean clone of which CI passed (CI_MIN
-minutes).
+stand at commit 591e116 and the records after it, and CI passed on a
+clean clone of 591e116 (22.6 minutes); later commits change only records,
+documents and `signoff/pending`.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. One change since: commit fde0dce takes
@@ -60,7 +61,7 @@ stage balance still calls for one (see Open).
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
 | Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
-| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 20 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, and structure and crossings once their entries were added); size and slack are open; electrical, ir and clocks fail; drc could not run; routing, lvs, macros, levels and goals have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
+| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 18 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks and macros (the tile LEF in the layout is the early one) fail; drc could not run; routing, lvs, levels and goals have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -94,7 +95,8 @@ are estimates.
   with detailed routing bounded to five passes, with a full `signoff run`
   verdict) and the engine (run engine-10: own clock tree, global routing,
   detailed routing bounded to one pass, fill, net names made distinct, a GDS
-  with the tile's GDS in it, and sign-off verdicts on every check but drc).
+  with the tile's GDS in it, and sign-off verdicts on all checks but
+  routing, lvs, levels, goals and drc).
   Neither is clean; the misses are in `signoff/pending` and under Open.
 - Views of both levels for integration: LEF and Liberty a corner to a
   session from the finished database, with the SPEF, netlist, GDS and SDC
@@ -117,16 +119,21 @@ are estimates.
   merge-tree flops whose clock slews 0.67 ns. Its worst setup path, tile
   0's valid into the merge tree's gate copies, is removed by commit fde0dce:
   run engine-11 (that RTL, the new tree) reads -309.5 ps after its tree,
-  with the loader's cloned head-gate enable (-309.5 ps), the enable of
+  with the loader's head-gate enable (-309.5 ps), the enable of
   `g_write[7]`'s gate (-151 ps) and tile outputs into lane 0's pair adders
   (-134 ps) the worst, and -399.4 ps on its global-route parasitics.
 - The engine's routing and physical checks (run engine-10): one bounded pass
-  of detailed routing left 163,709 markers; sign-off's routing check was still in its strips of the die when work stopped, and an LVS run beside it was stopped by the memory guard, so neither has a verdict.
-  The DRC check could not run: the sign-off process grew to 42.7 GB on the
+  of detailed routing left 163,709 markers; sign-off's routing check was
+  still in its strips of the die when work stopped, and an LVS run beside it
+  was stopped by the memory guard, so neither has a verdict. The DRC check could not run: the sign-off process grew to 42.7 GB on the
   DRC windows of the 683.6 MB GDS and the kernel killed it (this machine
   has 47 GB). Run engine-11's global route has 6,072 overflow with M7 left
   at full capacity (35,225 with it cut like the other layers); its detailed
   routing has not run.
+- The engine's layout holds the tile's early abstract, which differs from
+  the routed tile's LEF in its implant-layer obstructions (macros check,
+  run engine-10): the engine's stages should read the routed tile's LEF
+  from the floorplan on.
 - Electrical and clocks (run engine-10): slew over 320 ps at 2,081 pins at
   SS (worst 919.5 ps), capacitance over its limit at 3 pins; clock slew up
   to 667.3 ps against 60 ps at TT (1,264 clock pins) and port-register skew
@@ -152,9 +159,11 @@ are estimates.
 - Mutant survivors judged equivalent at the ports: the tile's `out_acc`
   reset value (a tile port that no engine port shows), and at the engine the
   broadcast-source clock-gate reset term and tile 0's `last[10]` stuck at 1.
-  At fde0dce the engine's control draw changed, and its survivor is the
-  merge tree's `valid_pipe` reset (a compute reset in the middle of a dQ
-  fill would catch it; the bench has no such case yet).
+- A surviving mutant that a better test would catch: at fde0dce the engine's
+  control draw changed, and its survivor is the merge tree's lost
+  `valid_pipe` reset. The bench resets the compute side only while the tree
+  is empty; a compute reset in the middle of a dQ fill would catch it, and
+  the bench has no such case yet.
 - `make signoff` and `make handoff` have not run end to end from a clean
   checkout; `make handoff` ran on the builds of runs tile-6 and engine-10.
 
