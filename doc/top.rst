@@ -370,13 +370,13 @@ dQ path
 
 The merge tree adds the eight tiles' dQ partials per lane in the order
 ((t0 + t1) + (t2 + t3)) + ((t4 + t5) + (t6 + t7)), four lanes of three
-adder levels. The pair adders take three stages (a register between the
-normalize shift and the rounding); the quad and final adders take four, with
-a second register between the operand order and the alignment shift, since
-their operands arrive from carry registers or from the dQ stage's operand
-registers some way off. Each level's sums pass one carry register on their
-way to the next level, so a tile result leaves the tree 13 cycles after it
-enters. The dQ stage adds each staged word to the running dQ on the
+adder levels. Every adder takes four stages: a register between the
+normalize shift and the rounding, and a second between the operand order and
+the alignment shift, since the pair adders' operands leave the tiles late in
+the cycle and the quad and final adders' arrive from the pair adders, from
+carry registers or from the dQ stage's operand registers some way off. The
+quad sums pass one carry register on their way to the final adders, so a
+tile result leaves the tree 13 cycles after it enters. The dQ stage adds each staged word to the running dQ on the
 tree's four final adders, which are idle during every merge because tree
 results arrive only while the stage fills. A registered mode switches the
 final adders between the tree and the merge. The memory schedule page gives

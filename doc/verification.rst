@@ -173,8 +173,14 @@ Runs
        again through the reset), and with a request presented and not taken
        (it must not come back). No transfer at edge 5 after the fall to edge
        8 after the release. ABORTED is set and BUSY cleared each time, and
-       START works again. A clean pass with the return starting in the cycle
-       after the grant ends the run.
+       START works again. Then two resets while the dQ stage fills (the
+       shortest legal reset halfway through the dQ phase, and one 20 cycles
+       before the step's request): STATUS reads ABORTED alone with ERROR and
+       STEPS clear, a grant of the aborted step's number is dropped with
+       GRANT_ERROR, no request or result appears for 1,500 cycles, and a
+       fresh pass gives exact results; the run fails itself unless the
+       first reset falls inside the fill. A clean pass with the return
+       starting in the cycle after the grant ends the run.
    * - ``+test=reset_fabric``
      - DR-4, review cases 3 and 4
      - ``hresetn`` alone at rest: every register returns to its reset value;
@@ -216,24 +222,9 @@ Runs
 Failing runs
 ------------
 
-Nine of the twelve runs pass on the RTL. Three fail, and their checks stay
-in because each one follows the interface page.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Run
-     - First failure
-   * - ``+test=wrong_grant``
-     - Two stray grants, or two stray return beats, in consecutive ``clk``
-       cycles sometimes leave GRANT_ERROR or RETURN_ERROR clear. The page
-       lets such a pair set the bit once, not never.
-   * - ``+test=reset_compute``
-     - After the release, the held return beat is dropped at edge 9 and the
-       rest of the old block follows one beat per cycle. RETURN_ERROR is not
-       set four ``hclk`` cycles after the first of them and shows one read
-       later, which is the same fault as in ``wrong_grant``.
+All twelve runs pass on the RTL. Two used to fail (``wrong_grant`` and
+``reset_compute``, on error events lost when two arrived in consecutive
+``clk`` cycles), and passed once the register block kept every event.
 
 Not covered
 -----------

@@ -1614,6 +1614,9 @@ module fab_engine_tb;
     wait (!network_busy);
     reg_expect(REG_ERROR, 32'h0, "ERROR before the clean pass");
 
+    // Resets in a dQ fill
+    test_reset_dq_fill();
+
     // Clean pass: return from the cycle right after the grant
     begin_pass("special");
     grant_delay[0] = 30;
@@ -1626,6 +1629,109 @@ module fab_engine_tb;
     reg_expect(REG_STEPS, 32'd1, "STEPS at the end of the clean pass");
     reg_expect(REG_ERROR, 32'h0, "ERROR at the end of the clean pass");
     wait (!network_busy);
+    close_pass();
+  endtask
+
+  // Preload a pass and START it, so that its step runs from START
+  task automatic preload_and_start(input string name);
+    begin_pass(name);
+    source_start();
+    wait_source_done(4000);
+    write_configuration();
+    start_pass();
+  endtask
+
+  task automatic wait_after_start(input int cycles);
+    while ($realtime < start_ns + cycles * clk_period_ns) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Check that a reset in a dQ fill discarded the partial. No request or
+  // result may follow, a grant of the step's number is dropped, and STATUS
+  // shows the abort.
+  task automatic expect_fill_discarded(input string what);
+    wait_compute_reset_gone();
+    reg_expect(REG_STATUS, ABORTED, {"STATUS after a compute reset ", what});
+    reg_expect(REG_ERROR, 32'h0, {"ERROR after a compute reset ", what});
+    repeat (20) @(posedge clk);
+    note("grant of the aborted step's number");
+    queue_grant(step_words[0][15:0], -1);
+    send_grants(1'b1);
+    expect_error_after_event(GRANT_ERROR, {"grant of the aborted step after a compute reset ", what});
+    clear_errors(GRANT_ERROR, "clear GRANT_ERROR");
+
+    // Allow longer than a whole fill for a stale request or result
+    note("1,500 cycles in which no request or result may appear");
+    repeat (1500) @(posedge clk);
+  endtask
+
+  task automatic run_preloaded_pass(input string name);
+    preload_and_start(name);
+    grant_delay[0] = 30;
+    start_network();
+    wait_pass_end(1'b1, 30000);
+    reg_expect(REG_STEPS, 32'd1, "STEPS at the end of the pass after the reset");
+    reg_expect(REG_ERROR, 32'h0, "ERROR at the end of the pass after the reset");
+    wait (!network_busy);
+  endtask
+
+  // Compute reset while tile results pass the merge tree into the dQ
+  // stage, once in the middle of the fill with the shortest reset and once
+  // just before the step's request. A fresh pass follows each.
+  task automatic test_reset_dq_fill();
+    real fall_ns;
+    int fall_cycles;
+    int request_cycles;
+
+    // Reset halfway through the dQ phase, the fifth of the step's 1,024-cycle phases
+    preload_and_start("special");
+    wait_after_start(4600);
+    note("compute reset in the middle of the dQ fill, rst_n low for two to four cycles");
+    compute_reset_assert();
+    fall_ns = $realtime;
+    fall_cycles = int'((fall_ns - start_ns) / clk_period_ns);
+
+    // Release the reset before the ports close. Beats taken at edges 1 to 4
+    // are still judged against the pass.
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        compute_reset_release();
+      end
+      wait_ports_closed();
+    join
+    close_pass();
+
+    // Let the fabric side see the reset before STATUS is judged
+    repeat (4) @(posedge hclk);
+    expect_fill_discarded("in the middle of the dQ fill");
+    reg_expect(REG_STEPS, 32'h0, "STEPS after a compute reset in the dQ phase");
+
+    // Fresh pass: exact results, and the request that times the fill
+    run_preloaded_pass("special");
+    request_cycles = int'((request_rise_ns[0] - start_ns) / clk_period_ns);
+    close_pass();
+    note($sformatf("reset fell %0d cycles after START; a whole pass requests %0d cycles after START", fall_cycles,
+                   request_cycles));
+    if (fall_cycles < request_cycles - 1000 || fall_cycles > request_cycles - 40) begin
+      fail($sformatf("reset at %0d cycles missed the dQ fill, which ends with the request at %0d cycles", fall_cycles,
+                     request_cycles));
+    end
+
+    // Reset 20 cycles before the request would rise
+    preload_and_start("special");
+    wait_after_start(request_cycles - 20);
+    note("compute reset at the end of the dQ fill");
+    compute_reset_assert();
+    wait_ports_closed();
+    close_pass();
+    expect_status_in_compute_reset(ABORTED | COMPUTE_RESET, "STATUS in a compute reset at the end of the dQ fill");
+    repeat (random_below(20)) @(posedge clk);
+    compute_reset_release();
+    expect_fill_discarded("at the end of the dQ fill");
+
+    run_preloaded_pass("special");
     close_pass();
   endtask
 
@@ -2077,6 +2183,7 @@ module fab_engine_tb;
       "wrong_grant": cycles = 40000;
       "resout_hold": cycles = 60000;
       "reset_compute": cycles = 80000;
+      "reset_dq_fill": cycles = 40000;
       "reset_fabric": cycles = 60000;
       "ahb": cycles = 40000;
       "special": cycles = 50000;
@@ -2095,6 +2202,7 @@ module fab_engine_tb;
       "wrong_grant": test_wrong_grant();
       "resout_hold": test_resout_hold();
       "reset_compute": test_reset_compute();
+      "reset_dq_fill": test_reset_dq_fill();
       "reset_fabric": test_reset_fabric();
       "ahb": test_ahb();
       "special": test_special();

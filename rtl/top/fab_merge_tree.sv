@@ -24,13 +24,13 @@ module fab_merge_tree (
   logic checks_on = 1'b0;
   always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
-  // The pair adders take three stages here, and the quad and final adders four, with a register
-  // after the operand order, since their inputs come from a carry register or the merge's operand
-  // registers some way off. Each level's sums pass one register on their way to the next level,
-  // which lies a tile column or more away.
-  localparam int PAIR_LATENCY = 3;
+  // Every adder takes four stages, with a register after the operand order: the pair adders' inputs
+  // leave the tiles late in the cycle, and the quad and final adders' come from the pair adders, a
+  // carry register or the merge's operand registers some way off. The quad sums pass one carry
+  // register on their way to the final adders, which lie a tile column or more away.
+  localparam int PAIR_LATENCY = 4;
   localparam int ADD_LATENCY = 4;
-  localparam int DEPTH = PAIR_LATENCY + 2 * ADD_LATENCY + 2;
+  localparam int DEPTH = PAIR_LATENCY + 2 * ADD_LATENCY + 1;
   localparam int FINAL_INPUT = DEPTH - ADD_LATENCY;
 
   logic [DEPTH:0] valid_pipe;
@@ -91,7 +91,6 @@ module fab_merge_tree (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [31:0] tile_value [8];
     logic [31:0] pair_sum [4];
-    logic [31:0] pair_carry [4];
     logic [31:0] quad_sum [2];
     logic [31:0] quad_carry [2];
     logic [3:0]  select_running;
@@ -112,18 +111,11 @@ module fab_merge_tree (
       );
     end
 
-    // Carry the pair sums to the quad adders
-    for (genvar pair = 0; pair < 4; pair++) begin : g_pair_carry
-      always_ff @(posedge tree_clk) begin
-        pair_carry[pair] <= pair_sum[pair];
-      end
-    end
-
     for (genvar quad = 0; quad < 2; quad++) begin : g_quad
       fab_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
         .clk (tree_clk),
-        .a   (pair_carry[2*quad]),
-        .b   (pair_carry[2*quad+1]),
+        .a   (pair_sum[2*quad]),
+        .b   (pair_sum[2*quad+1]),
         .sum (quad_sum[quad])
       );
     end
