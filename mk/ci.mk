@@ -33,8 +33,9 @@ ci-function: ci-model ci-lock
 	tests/four_state/run.sh
 	$(MAKE) tile-latency
 
-# Tile through global placement and scan stitching; engine synthesis and floorplan
-ci-flow: tile-chains engine-floorplan
+# Tile through global placement and scan stitching; engine synthesis and floorplan, on the placed tile's abstract
+ci-flow: tile-chains
+	$(MAKE) engine-floorplan ENGINE_FLOORPLAN_LEF=$(TILE)/early/fab_tile.lef
 
 # Constraints and taps before routing
 ci-early: ci-flow

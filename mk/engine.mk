@@ -15,6 +15,9 @@ ENGINE_RTL = rtl/fab_engine.sv rtl/fab_pkg.sv flow/lib/fab_clock_gate.sv $(sort 
 ENGINE_TCL := flow/engine/settings.tcl $(COMMON_TCL)
 ENGINE_TILE_VIEWS := $(TILE)/fab_tile.lef $(TILE)/fab_tile_slow.lib $(TILE)/fab_tile_typ.lib $(TILE)/fab_tile_fast.lib
 ENGINE_EARLY_VIEWS := $(TILE)/early/fab_tile.lef $(TILE)/early/fab_tile_slow.lib $(TILE)/early/fab_tile_typ.lib $(TILE)/early/fab_tile_fast.lib
+# The tile abstract in the engine's layout: the routed tile's, so that the layout holds the LEF given to
+# sign-off and integration. CI, which stops the engine at its floorplan, gives the early one.
+ENGINE_FLOORPLAN_LEF ?= $(TILE)/fab_tile.lef
 
 engine: engine-final
 
@@ -32,11 +35,11 @@ $(ENGINE_EARLY_VIEWS) &:
 $(ENGINE_TILE_VIEWS) &:
 	$(MAKE) tile-views
 
-engine-floorplan: engine-synth
+engine-floorplan: engine-synth $(ENGINE_FLOORPLAN_LEF)
 	@$(STAGE) engine-floorplan $(ENGINE)/logs/2_floorplan.log \
-	  --in "$(ENGINE)/1_synth.v $(ENGINE_EARLY_VIEWS) flow/engine/floorplan.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
+	  --in "$(ENGINE)/1_synth.v $(ENGINE_EARLY_VIEWS) $(ENGINE_FLOORPLAN_LEF) flow/engine/floorplan.tcl $(ENGINE_TCL) $(ENGINE_SDC)" \
 	  --out "$(ENGINE)/2_floorplan.odb" -- \
-	  $(ENGINE_ENV_EARLY) $(OPENROAD) flow/engine/floorplan.tcl
+	  $(ENGINE_ENV_EARLY) TILE_LEF=$(ENGINE_FLOORPLAN_LEF) $(OPENROAD) flow/engine/floorplan.tcl
 	@cat $(ENGINE)/reports/2_floorplan.txt
 
 engine-pdn: engine-floorplan

@@ -22,7 +22,6 @@ tile-route: tile-cts
 	@cat $(TILE)/reports/6_2_route.txt $(TILE)/reports/6_2_route_corners.txt
 
 # Clock, electrical and timing repairs on the routed database, routed again to no markers
-# Not yet in the chain to tile-final: its one run so far (tile-7) was stopped in the router's third pass.
 # The router's passes over the whole tile passed 18 GB with the default allocator and stayed between 6 and
 # 14 GB with jemalloc (apt package libjemalloc2), which the stage uses when the machine has it.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
@@ -34,11 +33,11 @@ tile-eco: tile-route
 	@cat $(TILE)/reports/6_3_eco.txt $(TILE)/reports/6_3_eco_corners.txt
 
 # Filler, then the GDS by KLayout from the final DEF
-tile-final: tile-route
+tile-final: tile-eco
 	@$(STAGE) tile-final $(TILE)/logs/6_final.log \
-	  --in "$(TILE)/6_2_route.odb flow/tile/final.tcl flow/finish/stream.tcl $(TILE_BACKEND_TCL)" \
+	  --in "$(TILE)/6_3_eco.odb flow/tile/final.tcl flow/finish/stream.tcl $(TILE_BACKEND_TCL)" \
 	  --out "$(TILE)/6_final.odb $(TILE)/6_final.gds" -- \
-	  $(TILE_ENV) $(OPENROAD) flow/tile/final.tcl
+	  $(TILE_ENV) FINAL_INPUT=$(TILE)/6_3_eco.odb $(OPENROAD) flow/tile/final.tcl
 	@cat $(TILE)/reports/6_final.txt
 	@for stamp in $(TILE_VIEW_STAMPS); do \
 	  if [ -f $$stamp ] && [ $(TILE)/6_final.odb -nt $$stamp ]; then rm -f $$stamp; fi; \

@@ -334,7 +334,10 @@ repair_design -max_utilization $repair_utilization
 # Repair setup in functional mode, then hold at both corners
 hold_test_controls
 repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_utilization $repair_utilization
+
+# Repair slew again: setup repair left the loader head gate's enable at 491 ps of slew in run engine-11
 free_test_controls
+repair_design -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 
 # Legalize

@@ -55,9 +55,19 @@ estimate_parasitics -global_routing
 hold_test_controls
 report_engine_corners global_route 6_2_global_route "global route parasitics"
 
-# No repair on these parasitics. On run engine-10 (overflow 40,134; setup -436.4 ps at SS, hold -203.4 ps
-# at FF) setup repair made no step in eight minutes on 735 endpoints, so this first pass routes the tree
-# and the placement's repairs as they stand and leaves timing to an ECO on the routed database.
+# Repair hold on these parasitics, routing the new buffers incrementally. On run engine-11, 839 endpoints
+# met hold after the tree and failed at FF here (down to -40.9 ps): the clock wires left the tree's M6
+# estimate for M4 to M7, and capture branches slowed 80 to 110 ps against 30 to 50 for launch branches.
+# No setup repair: on run engine-10 (overflow 40,134; setup -436.4 ps at SS) it made no step in eight
+# minutes on 735 endpoints, so setup is left to an ECO on the routed database.
+global_route -start_incremental
+free_test_controls
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_2_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+hold_test_controls
+report_engine_corners global_route 6_2_global_route_repaired "global route parasitics, after hold repair"
 
 # Repair antennas by the technology LEF's rules
 repair_antennas -iterations 5

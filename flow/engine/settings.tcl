@@ -7,6 +7,11 @@ if {[info exists ::env(TILE_DIR)]} {
   set tile_dir $::env(TILE_DIR)
 }
 set tile_lef $tile_dir/fab_tile.lef
+# The floorplan reads the routed tile's abstract, so that the layout holds the LEF that sign-off and
+# integration get; run engine-10's layout held the placed tile's, whose obstructions differ (macros check)
+if {[info exists ::env(TILE_LEF)]} {
+  set tile_lef $::env(TILE_LEF)
+}
 set tile_lib [list slow $tile_dir/fab_tile_slow.lib fast $tile_dir/fab_tile_fast.lib]
 set memory_macros {fakeram7_256x256 fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
 
@@ -52,6 +57,21 @@ set west_return_pins {dqr_* sem_*}
 set west_fabric_pins {hclk hresetn h*}
 set south_result_pins {res_*}
 set south_operand_pins {opin_*}
+
+# Loader placement region: the operand port's logic, the loader's core and the write groups' reset
+# copies stand between the operand pins and the south tile row. Placed freely in run engine-11, the
+# loader's core sat 190 um west of the port beside the sequencer's read-ahead gates, and the head
+# register's pop path ran 1,016 um out and back (-309.5 ps after the tree, runs/engine_paths.rst).
+# The box spans from the pins' west end to this far past their east end, from the core's south edge
+# to the south tile row.
+set loader_region_east 90.0
+set loader_region_cells {^u_loader/ {^u_reset_clk/g_logic\\\[1[23]\\\]\.}}
+
+# Scalar registers: each tile's scalar register and its clock gate stand in the spine this far from
+# the tile's scalar pins. Placed freely in run engine-11 they sat at the east end beside the P and dS
+# memories they load from, and tile 0's scalar inputs failed by 255.4 ps after 780 ps of wire
+# (runs/engine_paths.rst); the memories' outputs have the cycle's slack to cross instead.
+set scalar_offset 4.0
 
 # Power grid: rails, straps over the logic, links over the tiles and the mesh
 set rail_width 0.018

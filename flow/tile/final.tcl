@@ -6,7 +6,12 @@ source flow/tile/settings.tcl
 source flow/tile/backend_settings.tcl
 source flow/finish/stream.tcl
 
-read_db $build_dir/6_2_route.odb
+# The ECO round's database, or the routed one where a build has no ECO
+set final_input $build_dir/6_3_eco.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+  set final_input $::env(FINAL_INPUT)
+}
+read_db $final_input
 
 # Fill the rows
 fill_rows $filler_cells
