@@ -179,8 +179,15 @@ Runs
        STEPS clear, a grant of the aborted step's number is dropped with
        GRANT_ERROR, no request or result appears for 1,500 cycles, and a
        fresh pass gives exact results; the run fails itself unless the
-       first reset falls inside the fill. A clean pass with the return
-       starting in the cycle after the grant ends the run.
+       first reset falls inside the fill. Then a reset in the middle of the
+       dV phase, 2,560 cycles after START. STATUS reads ABORTED alone with
+       ERROR and STEPS clear. The next pass's operands are loaded with no
+       pass open, and in the 6,000 cycles that follow, longer than a step,
+       no request or result may appear and STEPS stays 0. START then gives
+       exact results, with the request no earlier than 5,120 cycles after
+       START. The run fails itself unless the reset falls at least 256
+       cycles inside the dV phase. A clean pass with the return starting in
+       the cycle after the grant ends the run.
    * - ``+test=reset_fabric``
      - DR-4, review cases 3 and 4
      - ``hresetn`` alone at rest: every register returns to its reset value;

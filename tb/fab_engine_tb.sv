@@ -39,6 +39,7 @@ module fab_engine_tb;
   localparam int DQ_BEATS = 512;
   localparam int ACC_BEATS = 256;
   localparam int STEP_CYCLES = 5120;
+  localparam int PHASE_CYCLES = 1024;
   localparam real STEP_PRODUCTS = 5.0 * 64.0 * 32.0 * 64.0;
   localparam int MOST_STEPS = 64;
 
@@ -1614,8 +1615,9 @@ module fab_engine_tb;
     wait (!network_busy);
     reg_expect(REG_ERROR, 32'h0, "ERROR before the clean pass");
 
-    // Resets in a dQ fill
+    // Resets in a dQ fill and in the dV phase
     test_reset_dq_fill();
+    test_reset_dv_phase();
 
     // Clean pass: return from the cycle right after the grant
     begin_pass("special");
@@ -1733,6 +1735,70 @@ module fab_engine_tb;
 
     run_preloaded_pass("special");
     close_pass();
+  endtask
+
+  // Compute reset in the middle of the dV phase, the third of the step's
+  // five phases, while dV partial sums are being written. The next pass's
+  // operands are then loaded with no pass open, and a step that the reset
+  // left running would start on them before START.
+  task automatic test_reset_dv_phase();
+    real fall_ns;
+    int fall_cycles;
+    int request_cycles;
+    int first_latest;
+
+    // Reset halfway through the step
+    preload_and_start("special");
+    wait_after_start(STEP_CYCLES / 2);
+    note("compute reset in the middle of the dV phase");
+    compute_reset_assert();
+    fall_ns = $realtime;
+    fall_cycles = int'((fall_ns - start_ns) / clk_period_ns);
+    wait_ports_closed();
+    close_pass();
+    expect_status_in_compute_reset(ABORTED | COMPUTE_RESET, "STATUS in a compute reset in the dV phase");
+    repeat (random_below(20)) @(posedge clk);
+    compute_reset_release();
+    wait_compute_reset_gone();
+    reg_expect(REG_STATUS, ABORTED, "STATUS after a compute reset in the dV phase");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after a compute reset in the dV phase");
+    reg_expect(REG_STEPS, 32'h0, "STEPS after a compute reset in the dV phase");
+
+    // Load the next pass with no pass open, then wait longer than a step.
+    // A step started without START would send dV and dK and raise its
+    // request within that time.
+    begin_pass("special");
+    close_pass();
+    source_start();
+    wait_source_done(4000);
+    note("operands loaded; 6,000 cycles in which no request or result may appear");
+    repeat (6000) @(posedge clk);
+    reg_expect(REG_STATUS, ABORTED, "STATUS with operands loaded after the reset in the dV phase");
+    reg_expect(REG_STEPS, 32'h0, "STEPS with operands loaded after the reset in the dV phase");
+    reg_expect(REG_ERROR, 32'h0, "ERROR with operands loaded after the reset in the dV phase");
+
+    // Fresh pass on the loaded operands: exact results, first request a step after START
+    begin_pass("special");
+    grant_delay[0] = 30;
+    write_configuration();
+    start_pass();
+    start_network();
+    wait_pass_end(1'b1, 12000);
+    reg_expect(REG_STEPS, 32'd1, "STEPS at the end of the pass after the reset in the dV phase");
+    reg_expect(REG_ERROR, 32'h0, "ERROR at the end of the pass after the reset in the dV phase");
+    wait (!network_busy);
+    request_cycles = int'((request_rise_ns[0] - start_ns) / clk_period_ns);
+    close_pass();
+
+    // Check that the reset fell inside dV. The step's first issue comes
+    // after START and at least a step before its request.
+    first_latest = request_cycles - STEP_CYCLES;
+    note($sformatf("reset fell %0d cycles after START; the dV phase covers cycles %0d to %0d after START at any start",
+                   fall_cycles, first_latest + 2 * PHASE_CYCLES, 3 * PHASE_CYCLES));
+    if (fall_cycles < first_latest + 2 * PHASE_CYCLES + 256 || fall_cycles > 3 * PHASE_CYCLES - 256) begin
+      fail($sformatf("reset at %0d cycles after START is not well inside the dV phase (request at %0d cycles)", fall_cycles,
+                     request_cycles));
+    end
   endtask
 
   // Fabric reset alone, at rest and in mid-pass
@@ -2182,8 +2248,9 @@ module fab_engine_tb;
       "late_grant": cycles = 60000;
       "wrong_grant": cycles = 40000;
       "resout_hold": cycles = 60000;
-      "reset_compute": cycles = 80000;
+      "reset_compute": cycles = 100000;
       "reset_dq_fill": cycles = 40000;
+      "reset_dv_phase": cycles = 30000;
       "reset_fabric": cycles = 60000;
       "ahb": cycles = 40000;
       "special": cycles = 50000;
@@ -2203,6 +2270,7 @@ module fab_engine_tb;
       "resout_hold": test_resout_hold();
       "reset_compute": test_reset_compute();
       "reset_dq_fill": test_reset_dq_fill();
+      "reset_dv_phase": test_reset_dv_phase();
       "reset_fabric": test_reset_fabric();
       "ahb": test_ahb();
       "special": test_special();
