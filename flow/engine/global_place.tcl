@@ -111,6 +111,31 @@ for {set t 0} {$t < 8} {incr t} {
   if {$moved == 0} {
     stage_error "no scalar register of tile $t matched"
   }
+  # Move the inverters and buffers between each register and its pin too: the scan flops drive QN,
+  # and the placer left the inverter after each one beside the memories
+  foreach iterm [$tile getITerms] {
+    if {![string match sc_data* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string first "u_sequencer/u_pds/g_scalar\\\[$t\\\]." [$inst getName]] == 0} break
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] != 1} {
+        stage_error "[$inst getName] between a scalar register and u_tile$t/[[$iterm getMTerm] getName] is no inverter or buffer"
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
   puts [format "scalar register %d: %d cells moved to %.1f %.1f um" $t $moved [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
