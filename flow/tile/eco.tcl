@@ -255,10 +255,13 @@ dict for {name pins} $pins_after {
   incr rerouted
 }
 
-# Drop the wires of the nets on the cells beside each new, resized or moved cell too. Routing the changes
-# stopped once in pass 0 with DRT-1231 (a pin without an access point), and the router works out each
-# cell's pin access together with its neighbours.
+# Drop the wires of the nets on the cells beside each new, resized or moved cell too, in its row and in
+# the rows above and below. Routing the changes stopped once in pass 0 with DRT-1231 (a pin without an
+# access point), and the router works out each cell's pin access together with its neighbours; with the
+# cell's own row only, run tile-9 stopped so in pass 2, at a scan-enable pin of a flop that was not
+# changed.
 set neighbour_gap [expr {round(0.2 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -267,7 +270,14 @@ foreach inst [$block getInsts] {
 set neighbours 0
 foreach name $changed {
   set box [[$block findInst $name] getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
+  set entries {}
+  foreach dy [list -$row_height 0 $row_height] {
+    set y [expr {[$box yMin] + $dy}]
+    if {[dict exists $rows $y]} {
+      lappend entries {*}[dict get $rows $y]
+    }
+  }
+  foreach entry $entries {
     lassign $entry x_min x_max inst
     if {$x_max < [$box xMin] - $neighbour_gap || $x_min > [$box xMax] + $neighbour_gap} continue
     foreach iterm [$inst getITerms] {
