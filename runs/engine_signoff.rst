@@ -118,3 +118,27 @@ LVS was started in a run of its own (``--only lvs``) beside this one at
 05:50; it read the layout into a process of 12 GB, and the guard that kept
 the machine's memory for the main run stopped it at 06:13, before any
 verdict.
+
+Levels and goals
+----------------
+
+Both ran again on the same build from the clean checkout of the frozen RTL,
+each in a run of its own folder, with nothing else of sign-off beside them:
+
+- ``--only levels`` (143 s): fail. The check reads the tile's last whole
+  run (``build/signoff``'s ``tile_record2``, run tile-6), which says OPEN,
+  and finds the design's sources changed since that run (the top's units
+  changed after it, at the freeze). The engine's levels item passes only
+  once a tile run at the same RTL and GDS says PASS.
+- ``--only bench,goals`` (the goal needs the bench's figures in the same
+  run): pass, ``lane_throughput`` 1, from 128 products per cycle over steps
+  of 5,120 cycles.
+
+LVS ran again alone on the same build (``--only lvs``, started 08:26)
+beside the tile's ECO round and run engine-12's placement. Its process
+reached 13.2 GB while it read the layout's shapes, and a guard that keeps
+4 GB of the machine free stopped it at 08:55, with no verdict.
+
+Still without a verdict on run engine-10: routing (its strips of the die
+had not ended after 3.5 hours), lvs (stopped for memory twice) and drc
+(could not run for memory).
