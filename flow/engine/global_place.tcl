@@ -69,6 +69,12 @@ puts [format "loader region: %d cells in %.1f %.1f %.1f %.1f um" $grouped \
 # at 117,000 cells, so the place stage repairs the stitched netlist once instead.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+# Drop the loader region once its cells are placed: the place stage's repair buffers and the operand
+# port buffers belong to no group, and detailed placement would not legalize them inside the region
+# (DPL-0036 at 1,085 cells in the first runs of engine-12)
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
 # Move each tile's scalar register and its clock gate to the tile's scalar pins, in the spine
 # Regions of this size made the placer diverge (GPL-0304), so the cells move after global placement,
 # and the place stage legalizes them; the multiplexer in front of them stays where the placer put it.
