@@ -27,7 +27,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Issue control and reset from the sequencer's column copies
+# Issue control from the step scheduler's registers, reset from the engine's per-tile reset registers
 set control_inputs [get_ports {in_* rst_n}]
 set_input_delay {*}$outside -max 500 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

@@ -204,7 +204,10 @@ tile output goes to a register in the spine. The top level balances its
 registers to the tile's internal flops, not to the tile's clock pin, so both
 ends of a boundary path are clocked at the same mean edge. The tile registers
 every input and output at its edge, so its own share of a boundary path is
-one buffer, a short wire and a flop.
+one buffer, a short wire and a flop. This holds for the operand selects too.
+The top sends them one cycle ahead of their issue (``in_*_next``), and the
+decode that fans them out to the lane select registers of all 16 lanes runs
+from the tile's edge flops, in a cycle of its own.
 
 The estimate below is taken from the kit's Liberty at the slow corner (LVT),
 with 100 um of wire at the platform's 32 ohm/um and 0.17 fF/um (3.2 kohm and

@@ -14,7 +14,9 @@ Latency
 An issue is taken into the tile's input registers at clock edge E. The
 result of the output whose last group was that issue is in the output
 registers at edge E + 13, in every phase. The constant is
-``fab_pkg::TILE_LATENCY`` (13).
+``fab_pkg::TILE_LATENCY`` (13). The issue's operand selects are taken one
+edge earlier, at E - 1, and decoded into the lane select registers, which
+take them at E with the rest of the issue.
 
 Inputs
 ------
@@ -50,16 +52,23 @@ Inputs
    * - ``in_last``
      - 1
      - Last group: the output is complete after this group
-   * - ``in_half``
+   * - ``in_own_next``
      - 1
-     - Column-buffer half read by the issue (dV, dK: the P or dS column;
-       dQ: the K sub-block)
-   * - ``in_seg``
+     - Next cycle's issue takes operand b from ``own_data`` (S, dP)
+   * - ``in_quad_next``
+     - 1
+     - Next cycle's issue is a dQ issue
+   * - ``in_half_next``
+     - 1
+     - Column-buffer half read by the next cycle's issue (dV, dK: the P or
+       dS column; dQ: the K sub-block)
+   * - ``in_seg_next``
      - 2
-     - dV, dK: 16-row segment of the column; dQ: dimension quad c
-   * - ``in_row_half``
+     - Next cycle's issue, dV, dK: 16-row segment of the column; dQ:
+       dimension quad c
+   * - ``in_row_half_next``
      - 1
-     - dQ: dS row register half
+     - Next cycle's issue, dQ: dS row register half
    * - ``bcast_data``
      - 256
      - Broadcast word, 16 BF16 (S: Q row, dP: dO row, dV: dO column,
@@ -100,6 +109,13 @@ Every input is sampled at each edge. A write and an issue may fall in the
 same cycle. An issue reads the buffers as they were before that edge's
 writes.
 
+The five operand selects (``in_*_next``) lead their issue by one cycle. The
+values in cycle c belong to the issue in cycle c + 1, the cycle in which
+``in_valid`` is high, and they are not used when cycle c + 1 has no issue.
+They must agree with that issue's ``in_phase``: ``in_own_next`` is 1 for S
+and dP, ``in_quad_next`` is 1 for dQ, and both are 0 for dV and dK. The
+tile's assertion ``a_selects_phase`` checks this at every issue.
+
 Outputs
 -------
 
@@ -128,16 +144,18 @@ Unused bits of ``out_data`` are 0.
 Operands of an issue
 --------------------
 
-Lane l (0 to 15) multiplies one pair of BF16 values.
+Lane l (0 to 15) multiplies one pair of BF16 values. The selects named
+below are the ones given for the issue, a cycle before it.
 
 * S, dP: lane l multiplies ``bcast_data`` value l by ``own_data`` value l.
   The 16 products form one group.
 * dV, dK: lane l multiplies ``bcast_data`` value l by column-buffer half
-  ``in_half`` entry 16 ``in_seg`` + l. The 16 products form one group.
+  ``in_half_next`` entry 16 ``in_seg_next`` + l. The 16 products form one
+  group.
 * dQ: lane l = 4n + key (n, key = 0 to 3) multiplies dS row half
-  ``in_row_half`` key ``key`` by column-buffer half ``in_half`` entry
-  16 key + 4 ``in_seg`` + n. Lanes 4n to 4n+3 form group n, in ascending
-  key order, and each group is one dQ output.
+  ``in_row_half_next`` key ``key`` by column-buffer half ``in_half_next``
+  entry 16 key + 4 ``in_seg_next`` + n. Lanes 4n to 4n+3 form group n, in
+  ascending key order, and each group is one dQ output.
 
 Column-buffer half h holds 64 BF16 entries. In dV and dK, entry q is the P
 or dS value of query row q for the key being processed. In dQ, entry
@@ -169,10 +187,10 @@ Each phase is 1,024 issues. The top's step scheduler issues:
   Output (q, k) is dS[q][4t+k].
 * dV: for k = 0..3, dq = 0..15, s = 0..3, n = 0..3: ``bcast_data`` = dO
   column word (d = 4 dq + n, s), column half holding P[.][4t+k],
-  ``in_seg`` = s, ``in_acc`` = n, ``preload`` = running dV[4t+k][d].
+  ``in_seg_next`` = s, ``in_acc`` = n, ``preload`` = running dV[4t+k][d].
   Output is dV[4t+k][d].
 * dK: as dV with Q column words and the dS column.
 * dQ: for sb = 0..3, q = 0..63, c = 0..3: ``in_first`` = ``in_last`` = 1,
-  K sub-block sb in half ``in_half``, dS row (q) in ``in_row_half``,
-  ``in_seg`` = c. Output is the tile's partial dQ[q][16 sb + 4c + n],
-  n = 0 to 3.
+  K sub-block sb in half ``in_half_next``, dS row (q) in
+  ``in_row_half_next``, ``in_seg_next`` = c. Output is the tile's partial
+  dQ[q][16 sb + 4c + n], n = 0 to 3.

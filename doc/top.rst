@@ -295,8 +295,8 @@ from a decode, changes at the same edge as the register it stands for.
        joins the eight macros at the broadcast source
    * - ``u_tile*/g_lane[l].u_lane_select/source_a_0`` and ``source_b_0``,
        one set per lane, 16 per tile
-     - operand-source decode of ``in_phase``, ``in_half``, ``in_seg`` and
-       ``in_row_half``
+     - operand-source decode of the tile's select registers, which take
+       ``in_*_next`` one edge earlier
      - from the decode, at the edge of the tile's input registers
      - the operand multiplexers of lane l (16 bits each)
 
@@ -358,6 +358,18 @@ Sequencer and dQ path:
   ``out_valid``.
 * Tile outputs go to both units. The sequencer takes S, dP, dV and dK
   results, and the dQ path takes dQ results.
+
+Sequencer to the tiles:
+
+* ``tile_in_own_next``, ``tile_in_quad_next``, ``tile_in_half_next``,
+  ``tile_in_seg_next[1:0]`` and ``tile_in_row_half_next`` (step scheduler,
+  registers) go to every tile's ``in_*_next`` inputs. They are the operand
+  selects of the issue in the next cycle, decoded from the scheduler's
+  stage-2 slot. The slot pipeline has no stall, so stage 3 holds that slot
+  in the next cycle and the issue registers (``tile_in_valid``,
+  ``tile_in_phase`` and the rest) take it at the following edge. Assertion
+  ``a_selects_lead`` in the scheduler checks in every cycle that the select
+  registers equal the decode of stage 3.
 
 Result-out: the sequencer offers a key block's dV and then its dK as a
 stream ``acc_out_valid``, ``acc_out_ready``, ``acc_out_data[255:0]``,

@@ -36,7 +36,7 @@ proc pin_order {} {
 
   # Issue control
   lappend order in_valid {*}[bus_pins in_phase 3] {*}[bus_pins in_acc 2] in_first in_last
-  lappend order in_half {*}[bus_pins in_seg 2] in_row_half
+  lappend order in_own_next in_quad_next in_half_next {*}[bus_pins in_seg_next 2] in_row_half_next
 
   # Buffer writes
   lappend order {*}[bus_pins sc_data 16] sc_col_we sc_row_we sc_half {*}[bus_pins sc_index 6]

@@ -14,9 +14,11 @@ module fab_tile
   input  logic [1:0]   in_acc,
   input  logic         in_first,
   input  logic         in_last,
-  input  logic         in_half,
-  input  logic [1:0]   in_seg,
-  input  logic         in_row_half,
+  input  logic         in_own_next,
+  input  logic         in_quad_next,
+  input  logic         in_half_next,
+  input  logic [1:0]   in_seg_next,
+  input  logic         in_row_half_next,
   input  logic [255:0] bcast_data,
   input  logic [255:0] own_data,
   input  logic [31:0]  preload,
@@ -214,32 +216,45 @@ module fab_tile
     .row      (row)
   );
 
-  // Decode each lane's operand sources from the ports, ahead of the input
-  // registers, so that the select registers drive the lane multiplexers
-  // directly
-  logic        own_source;
-  logic        quad_source;
+  // Select registers
+  // The top sends the operand selects one cycle ahead of their issue. They
+  // are registered here, and the decode below has a whole cycle to reach
+  // every lane's select registers, which take it with the issue.
+  logic       select_own;
+  logic       select_quad;
+  logic       select_half;
+  logic [1:0] select_seg;
+  logic       select_row_half;
+
+  always_ff @(posedge clk) begin
+    select_own <= in_own_next;
+    select_quad <= in_quad_next;
+    select_half <= in_half_next;
+    select_seg <= in_seg_next;
+    select_row_half <= in_row_half_next;
+  end
+
+  // Decode each lane's operand sources ahead of the lane select registers,
+  // so that these drive the lane multiplexers directly
   logic        column_source;
   logic [2:0]  source_a;
   logic [16:0] source_b;
 
-  assign own_source = (in_phase == PHASE_S) | (in_phase == PHASE_DP);
-  assign quad_source = in_phase == PHASE_DQ;
-  assign column_source = ~own_source & ~quad_source;
+  assign column_source = ~select_own & ~select_quad;
 
   // Source a: 0 broadcast, 1 and 2 dS row half 0 and 1
-  assign source_a[0] = ~quad_source;
-  assign source_a[1] = quad_source & ~in_row_half;
-  assign source_a[2] = quad_source & in_row_half;
+  assign source_a[0] = ~select_quad;
+  assign source_a[1] = select_quad & ~select_row_half;
+  assign source_a[2] = select_quad & select_row_half;
 
   // Source b: {quad, half, segment} for a column entry, 16 for the own word
   for (genvar c = 0; c < 16; c++) begin : g_source
     localparam logic [3:0] CODE = 4'(c);
 
-    assign source_b[c] = (CODE[3] ? quad_source : column_source) & (in_half == CODE[2]) & (in_seg == CODE[1:0]);
+    assign source_b[c] = (CODE[3] ? select_quad : column_source) & (select_half == CODE[2]) & (select_seg == CODE[1:0]);
   end
 
-  assign source_b[16] = own_source;
+  assign source_b[16] = select_own;
 
   // Lane operands
   logic [15:0][15:0] operand_a;
@@ -430,5 +445,18 @@ module fab_tile
   always_ff @(posedge output_clk) begin
     out_data <= data_13;
   end
+
+  // The assertions judge the tile only once a reset has reached it. The flag
+  // feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Every issue finds the selects of its own phase in the select registers
+  a_selects_phase: assert property (@(posedge clk) disable iff (reset || !checks_on) (!in_valid || ((select_own == ((in_phase == PHASE_S) | (in_phase == PHASE_DP))) && (select_quad == (in_phase == PHASE_DQ)))));
 
 endmodule

@@ -45,15 +45,19 @@ module fab_step_scheduler (
   output logic       fetch_khalf,
   output logic       fetch_first,
 
+  // Tile operand selects, one cycle before their issue
+  output logic       tile_in_own_next,
+  output logic       tile_in_quad_next,
+  output logic       tile_in_half_next,
+  output logic [1:0] tile_in_seg_next,
+  output logic       tile_in_row_half_next,
+
   // Tile control
   output logic       tile_in_valid,
   output logic [2:0] tile_in_phase,
   output logic [1:0] tile_in_acc,
   output logic       tile_in_first,
   output logic       tile_in_last,
-  output logic       tile_in_half,
-  output logic [1:0] tile_in_seg,
-  output logic       tile_in_row_half,
   output logic       tile_sc_col_we,
   output logic       tile_sc_row_we,
   output logic       tile_sc_half,
@@ -218,12 +222,67 @@ module fab_step_scheduler (
     end
   end
 
+  // Operand selects of a slot
+  typedef struct packed {
+    logic       own;
+    logic       quad;
+    logic       half;
+    logic [1:0] seg;
+    logic       row_half;
+  } selects_t;
+
+  function automatic selects_t decode_selects(logic [2:0] issue_phase, logic [9:0] issue_index);
+    selects_t selects;
+
+    selects.own = (issue_phase == PHASE_S) | (issue_phase == PHASE_DP);
+    selects.quad = issue_phase == PHASE_DQ;
+    selects.half = 1'b0;
+    selects.seg = 2'd0;
+    selects.row_half = 1'b0;
+    case (issue_phase)
+      PHASE_DV, PHASE_DK: begin
+        selects.half = issue_index[8];
+        selects.seg = issue_index[3:2];
+      end
+      PHASE_DQ: begin
+        selects.half = issue_index[8];
+        selects.seg = issue_index[1:0];
+        selects.row_half = issue_index[2];
+      end
+      default: begin
+      end
+    endcase
+    return selects;
+  endfunction
+
+  // Register the selects from stage 2
+  // Each tile registers them once more and decodes them into its lane
+  // selects, which take them at the edge of the issue. This needs stage 3 to
+  // follow stage 2 at every edge. Reset gives the selects of the S slot that
+  // stage 3 holds in reset.
+  selects_t early_selects;
+
+  assign early_selects = decode_selects(stage2_phase, stage2_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_in_own_next <= 1'b1;
+      tile_in_quad_next <= 1'b0;
+      tile_in_half_next <= 1'b0;
+      tile_in_seg_next <= 2'd0;
+      tile_in_row_half_next <= 1'b0;
+    end else begin
+      tile_in_own_next <= early_selects.own;
+      tile_in_quad_next <= early_selects.quad;
+      tile_in_half_next <= early_selects.half;
+      tile_in_seg_next <= early_selects.seg;
+      tile_in_row_half_next <= early_selects.row_half;
+    end
+  end
+
   // Issue decode
   logic       next_acc_first;
   logic       next_acc_last;
-  logic       next_half;
-  logic [1:0] next_seg;
-  logic       next_row_half;
   logic       next_first;
   logic       next_last;
   logic       next_col_we;
@@ -243,9 +302,6 @@ module fab_step_scheduler (
   always_comb begin
     next_first = next_acc_first;
     next_last = next_acc_last;
-    next_half = 1'b0;
-    next_seg = 2'd0;
-    next_row_half = 1'b0;
     next_col_we = 1'b0;
     next_row_we = 1'b0;
     next_sc_half = 1'b0;
@@ -260,15 +316,11 @@ module fab_step_scheduler (
         next_sc_index = stage3_index[9:4];
       end
       PHASE_DV: begin
-        next_half = stage3_index[8];
-        next_seg = stage3_index[3:2];
         next_col_we = (stage3_index[1:0] == 2'd0);
         next_sc_half = ~stage3_index[8];
         next_sc_index = stage3_index[7:2];
       end
       PHASE_DK: begin
-        next_half = stage3_index[8];
-        next_seg = stage3_index[3:2];
         next_col_we = (stage3_index[1:0] == 2'd0) & (stage3_index[9:8] != 2'd3);
         next_sc_half = ~stage3_index[8];
         next_sc_index = stage3_index[7:2];
@@ -286,9 +338,6 @@ module fab_step_scheduler (
       PHASE_DQ: begin
         next_first = 1'b1;
         next_last = 1'b1;
-        next_half = stage3_index[8];
-        next_seg = stage3_index[1:0];
-        next_row_half = stage3_index[2];
         // Fill the next dS row into the other row half
         next_row_we = (stage3_index[9:2] != 8'd255);
         next_sc_half = ~stage3_index[2];
@@ -311,9 +360,6 @@ module fab_step_scheduler (
       tile_in_acc <= 2'd0;
       tile_in_first <= 1'b0;
       tile_in_last <= 1'b0;
-      tile_in_half <= 1'b0;
-      tile_in_seg <= 2'd0;
-      tile_in_row_half <= 1'b0;
       tile_sc_col_we <= 1'b0;
       tile_sc_row_we <= 1'b0;
       tile_sc_half <= 1'b0;
@@ -327,9 +373,6 @@ module fab_step_scheduler (
       tile_in_acc <= stage3_index[1:0];
       tile_in_first <= next_first;
       tile_in_last <= next_last;
-      tile_in_half <= next_half;
-      tile_in_seg <= next_seg;
-      tile_in_row_half <= next_row_half;
       tile_sc_col_we <= stage3_valid & next_col_we;
       tile_sc_row_we <= stage3_valid & next_row_we;
       tile_sc_half <= next_sc_half;
@@ -402,6 +445,9 @@ module fab_step_scheduler (
 
   // A new pass only starts from rest
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pass_start && running));
+
+  // The early selects are those of the slot that stage 3 issues at the next edge
+  a_selects_lead: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) {tile_in_own_next, tile_in_quad_next, tile_in_half_next, tile_in_seg_next, tile_in_row_half_next} == decode_selects(stage3_phase, stage3_index));
 
   // Counters stay in range
   a_query_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (!running || (query_block <= cfg_query_blocks)));
