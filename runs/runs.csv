@@ -23,3 +23,7 @@ engine-11,engine,fde0dce; views of the routed tile (tile-6),clock tree,-309.5,-2
 tile-8,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO as tile-7 (same 137 added 128 resized 121 Vt swaps); started three times beside the engine-10 sign-off: stopped twice by a memory guard that protects the sign-off run (available memory under 3 GB) and once at 40% of the router's first pass (4993 markers so far at 4 threads) to give the machine to engine-11's global route; no database
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route (M7 at 0.25),-384.1,-48511.7,-74.0,35225,,,,global route with every layer's capacity cut by 0.25: overflow 35225 (M3 23127; M5 9042; M7 2608); of the congestion report's overflow 17000 is vertical in the tile rows at x 250-400 (the two middle channels); setup -384.1 ps at SS and hold -74.0 ps at FF on global-route parasitics; a probe with M7 at full capacity (same tree; 7.7 min) routed with 6544
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route,-399.4,-44875.9,-40.9,6072,,,,global-route stage with M7 at full capacity (M2-M6 at 0.25): overflow 6072 (M3 4179; M5 968; M7 662) against 35225; non-default rules off 395 clock nets; setup -399.4 ps (TNS -44.9 ns) and hold -7.3 ps at SS; hold -40.9 ps (TNS -8.3 ns) at FF on global-route parasitics; 12 min at 8 threads; detailed routing not run (the engine's sign-off run held the memory)
+tile-9,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (failed),,,,,,,58697 (137 added),the ECO of tile-7 and tile-8 (137 added 128 resized 121 Vt swaps) at 6 threads with jemalloc; 1595 nets to route again; router passes 15416 and 3311 markers (36 and 39 min); stopped in pass 2 with DRT-1231 (no access point) at u_dot/product_2[255]'s scan-enable pin, a cell the ECO had not changed; no database
+tile-10,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO with the wires of the changed cells' neighbours in the rows above and below dropped too (3454 nets to route again); pass 0 left 22282 markers; stopped in pass 1 to give the machine to runs engine-12 and engine-13 (the ECO's passes over the whole tile take 35 to 40 minutes each at 8 threads); no database
+engine-12,engine,8ba30d6; tile of tile-6 (routed LEF from the floorplan),place,-19.9,-19.9,19.9,7728,,15386.9,92508,four-stage pair adders (8ba30d6); floorplan reads the routed tile's LEF; loader core and write-group reset copies in a region at the operand port (global placement only); scalar registers and their output inverters moved to their tiles' pins; placement parasitics -19.9 ps (1 endpoint); the stage's global-route parasitics -288.3 ps (TNS -7.6 ns): loader head_kind into the north write groups' address registers (-288.3) and ld_read_ahead into write_kv_we (-230.7); two earlier tries stopped (scalar inverters left at the east end: -396.8 ps; DPL-0036 with the region kept)
+engine-12,engine,8ba30d6; views of the routed tile (tile-6),clock tree,-85.9,-1849.7,-3.9,,,17154.2,105706,setup -85.9 ps (TNS -1.85 ns; engine-11 -309.5 ps and -23.9 ns) at SS and hold -3.9 ps at FF on placement parasitics; worst: reset copy g_logic[9] into the merge tree's gate copies (-85.9); then the accumulator's return_dk (-38.8) and the scalar gates' enable (-37.4); registers 397.4-656.1 ps (mean 640.5), memories 598.3-626.1 ps, tile pins 397.4-414.6 ps
