@@ -18,33 +18,42 @@ Each figure names the run or check that made it (`runs/runs.csv`, with a
 record of each run in `runs/`). The testbench, coverage and mutant figures
 of the table come from commit 97e789c (the RTL freeze) unless marked; the
 implementation figures come from the runs named. Runs engine-10 and tile-6
-are the frozen RTL; run engine-11 is the RTL of commit fde0dce. No level is
+are the frozen RTL; run engine-11 is the RTL of commit fde0dce and run
+engine-12 that of 8ba30d6; no layout has the tile ports of commit 1737518
+yet. No level is
 signed off: the tile is routed with markers left from a bounded detailed
 routing and has its GDS, views and a full sign-off verdict; the engine
 (run engine-10) is routed with one bounded pass of detailed routing and has
-its GDS, its views and sign-off verdicts on every check but routing, lvs,
-levels and goals, which did not end, and drc, which could not run
-(see Open). Each run's commit is in `runs/runs.csv`; this page's figures
+its GDS, its views and sign-off verdicts on every check but routing and
+lvs, which did not end, and drc, which could not run (see Open). Each run's commit is in `runs/runs.csv`; this page's figures
 stand at commit 591e116 and the records after it, and CI passed on a
 clean clone of 591e116 (22.6 minutes); later commits change only records,
 documents and `signoff/pending`.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
-report, a review or a failing test. One change since: commit fde0dce takes
-the merge tree's clock-gate enable from a register (the clock-tree report of
-run engine-10, whose worst path it was, and flat timing's worst path,
--384.4 ps); its bench, coverage, mutant and four-state runs pass. The tile's
-stage balance still calls for one (see Open).
+report, a review or a failing test. Three changes since. Commit fde0dce
+takes the merge tree's clock-gate enable from a register (the clock-tree
+report of run engine-10, whose worst path it was, and flat timing's worst
+path, -384.4 ps). Commit 8ba30d6 gives the merge tree's pair adders four
+stages and drops the carry register after them, so that latency stays 13
+(run engine-11's paths, `runs/engine_paths.rst`: 338 of its 490 failing
+endpoints after the tree were in the pair adders' first stage). Commit
+1737518 has the step scheduler send the tiles' operand selects a cycle
+ahead of the issue, and the tile register them before its decode (run
+tile-6's stage 0, `runs/tile_stage0.rst`: the decode took 411 ps of the
+311 ps that the port budget leaves); this changes the tile's ports, and no
+layout has been made of it yet. Bench, coverage, mutant, four-state and
+tile-latency runs pass on each.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps | runs engine-10 and engine-11 (`runs/engine_routing.rst`, `runs/engine_clock.rst`) |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair | runs engine-10 to engine-12 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics | run tile-6, routed |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
-| Testbench runs | all pass | 16 of 16 bench items (commit 97e789c and again at fde0dce) | `signoff run signoff/engine.toml`, bench check |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c and fde0dce) | mutants check on both levels |
-| Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.4% | coverage check on both levels |
+| Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
+| Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.4% (3fa1ee3: 99.1% and 98.4%) | coverage check on both levels |
 | Lanes per tile | 12 to 24 | 16 | first synthesis, plan page |
 | Tile latency, same in every tile and phase | at most 13 cycles | 13 in all 40 tile and phase pairs | `make tile-latency` (in CI) |
 | Tile shape and starting utilization | 1.5:1 at 60% | 137.32 x 91.53 um, 59.5% at placement | run tile-6 |
@@ -56,12 +65,12 @@ stage balance still calls for one (see Open).
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics | run tile-6, routed |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25) | runs engine-10 and engine-11; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207 | runs engine-10 to engine-12; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
 | Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
-| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 18 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks and macros (the tile LEF in the layout is the early one) fail; drc could not run; routing, lvs, levels and goals have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
+| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -96,7 +105,7 @@ are estimates.
   verdict) and the engine (run engine-10: own clock tree, global routing,
   detailed routing bounded to one pass, fill, net names made distinct, a GDS
   with the tile's GDS in it, and sign-off verdicts on all checks but
-  routing, lvs, levels, goals and drc).
+  routing, lvs and drc).
   Neither is clean; the misses are in `signoff/pending` and under Open.
 - Views of both levels for integration: LEF and Liberty a corner to a
   session from the finished database, with the SPEF, netlist, GDS and SDC
@@ -121,19 +130,29 @@ are estimates.
   run engine-11 (that RTL, the new tree) reads -309.5 ps after its tree,
   with the loader's head-gate enable (-309.5 ps), the enable of
   `g_write[7]`'s gate (-151 ps) and tile outputs into lane 0's pair adders
-  (-134 ps) the worst, and -399.4 ps on its global-route parasitics.
+  (-134 ps) the worst, and -399.4 ps on its global-route parasitics. Run
+  engine-12 (four-stage pair adders, the loader held at its port, the
+  scalar registers at their tiles) reads -85.9 ps after its tree and
+  -255.8 ps on global-route parasitics, where registers that drive far
+  across the die lead: the sequencer's read-ahead through the loader into
+  the north write enables, the reset copies into the write groups' and the
+  merge tree's gates, the port's head data into the LD memory, and the P
+  memory into tiles 0 and 1's scalar registers (`runs/engine_12.rst`).
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
-  still in its strips of the die when work stopped, and an LVS run beside it
-  was stopped by the memory guard, so neither has a verdict. The DRC check could not run: the sign-off process grew to 42.7 GB on the
+  still in its strips of the die when work stopped, and two LVS runs beside
+  others were stopped by memory guards at 12 to 13 GB, so neither has a
+  verdict. The levels check fails: the tile's last whole run says OPEN, and
+  the sources changed after it; the goals check passes (lane throughput
+  from the bench). The DRC check could not run: the sign-off process grew to 42.7 GB on the
   DRC windows of the 683.6 MB GDS and the kernel killed it (this machine
   has 47 GB). Run engine-11's global route has 6,072 overflow with M7 left
   at full capacity (35,225 with it cut like the other layers); its detailed
   routing has not run.
-- The engine's layout holds the tile's early abstract, which differs from
-  the routed tile's LEF in its implant-layer obstructions (macros check,
-  run engine-10): the engine's stages should read the routed tile's LEF
-  from the floorplan on.
+- The engine's layout of run engine-10 holds the tile's early abstract,
+  which differs from the routed tile's LEF in its obstructions (macros
+  check). The floorplan reads the routed tile's LEF since run engine-12,
+  which has not been routed.
 - Electrical and clocks (run engine-10): slew over 320 ps at 2,081 pins at
   SS (worst 919.5 ps), capacitance over its limit at 3 pins; clock slew up
   to 667.3 ps against 60 ps at TT (1,264 clock pins) and port-register skew
@@ -148,22 +167,37 @@ are estimates.
   placement parasitics) but is not yet routed or measured flat.
 - The tile's routing is not clean (51 markers, 6 LVS shorts, run tile-6),
   and its sign-off fails slack, clocks and electrical. The ECO stage on the
-  routed tile (`make tile-eco`) has not finished a run: tile-7 and tile-8
-  were stopped to give the machine to the engine (`runs/tile_route.rst`).
-- The tile's stage-slack table spreads 153.2 ps against 90 ps (stage 0,
-  `in_seg` into the lane selects, -100.5 ps): an RTL change (decode a cycle
-  earlier) or a new port budget.
+  routed tile (`make tile-eco`, now in the chain to `tile-final`) has not
+  finished a run: tile-7, tile-8 and tile-10 were stopped to give the
+  machine to the engine, and tile-9 stopped in the router's third pass with
+  DRT-1231 (a pin without an access point) at a cell it had not changed;
+  each of its router passes over the whole tile takes 35 to 40 minutes
+  (`runs/runs.csv`). With the tile's ports changed at commit 1737518, the
+  tile's next layout starts from synthesis.
+- The tile's stage-slack table spreads 153.2 ps against 90 ps over stages
+  1 to 13 (run tile-6: stage 13 at +77.0 ps, stage 1, the dot path's
+  `product_1` and `quad_maximum_1`, at -76.1 ps), and stage 0, the selects
+  from the ports, fails by 100.5 ps. Commit 1737518 moves the select decode
+  behind edge flops (estimated +200 ps for stage 0); stage 1 has no fix yet.
+  The tile has not been laid out with that RTL.
 - The top's cell count against the size bar (70,860 in sign-off's count at
   97e789c, against 60,000; engine-11's synthesis has 77,403 cells with
   buffers).
 - Mutant survivors judged equivalent at the ports: the tile's `out_acc`
   reset value (a tile port that no engine port shows), and at the engine the
   broadcast-source clock-gate reset term and tile 0's `last[10]` stuck at 1.
-- A surviving mutant that a better test would catch: at fde0dce the engine's
-  control draw changed, and its survivor is the merge tree's lost
-  `valid_pipe` reset. The bench resets the compute side only while the tree
-  is empty; a compute reset in the middle of a dQ fill would catch it, and
-  the bench has no such case yet.
+- The engine's control survivor since fde0dce, the merge tree's lost
+  `valid_pipe` reset, survives the bench's new compute resets in the middle
+  of a dQ fill too (commit 8ba30d6). It is judged equivalent at the ports:
+  the sequencer's result tags are reset, so only zeros enter the tree's
+  pipeline during a reset; any entries left after the release leave within
+  14 cycles; and the dQ stage comes out of reset idle and counts tree
+  results only while filling, which starts at least 4,096 cycles after a
+  new START. The RTL assertion `a_tree_fill` of the dQ stage fires on it
+  with assertions on; the mutants check simulates without them. A scratch
+  run also showed that the step scheduler's lost `running` reset escaped
+  every run; the bench's compute reset in the dV phase with a quiet period
+  before START now catches it (commit 3fa1ee3).
 - `make signoff` and `make handoff` have not run end to end from a clean
   checkout; `make handoff` ran on the builds of runs tile-6 and engine-10.
 
@@ -181,7 +215,7 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 | `make engine` | Engine flow to GDS (stages through placement read the tile's early views from its placed database) |
 | `make signoff` | Both levels to GDS, the `signoff` command on each, then every check of the project's own (`own-checks`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
-| `make tile-eco` | ECO round on the routed tile (not yet in the chain to `tile-final`) |
+| `make tile-eco` | ECO round on the routed tile; `tile-final`, the tile's flat timing and its stage-slack table read its database |
 | `make engine-views` | The engine's LEF and Liberty a corner to a session, from its finished database and the SPEF its final stage writes |
 | `make flat-timing` | Flat timing of the finished engine with the routed tile at SS and FF, with insertion delay and skew across top and tiles |
 | `make model` | Murphi models of the semaphore and staging order (outside CI) |
