@@ -25,3 +25,7 @@ The records below say what each run showed and what followed.
    engine_routing
    engine_clock
    tile_route
+   engine_signoff
+   engine_paths
+   engine_12
+   tile_stage0
