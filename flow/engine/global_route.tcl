@@ -55,19 +55,12 @@ estimate_parasitics -global_routing
 hold_test_controls
 report_engine_corners global_route 6_2_global_route "global route parasitics"
 
-# Repair hold on these parasitics, routing the new buffers incrementally. On run engine-11, 839 endpoints
-# met hold after the tree and failed at FF here (down to -40.9 ps): the clock wires left the tree's M6
-# estimate for M4 to M7, and capture branches slowed 80 to 110 ps against 30 to 50 for launch branches.
-# No setup repair: on run engine-10 (overflow 40,134; setup -436.4 ps at SS) it made no step in eight
-# minutes on 735 endpoints, so setup is left to an ECO on the routed database.
-global_route -start_incremental
-free_test_controls
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_2_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-hold_test_controls
-report_engine_corners global_route 6_2_global_route_repaired "global route parasitics, after hold repair"
+# No repair on these parasitics; timing is left to an ECO on the routed database.
+# Setup repair made no step in eight minutes on run engine-10's 735 endpoints (overflow 40,134; setup
+# -436.4 ps at SS). Hold fails here where it met after the tree (run engine-11: 839 endpoints at FF, down
+# to -40.9 ps), since the clock wires leave the tree's M6 estimate for M4 to M7; but hold repair with
+# incremental routing had not ended its first iteration after 30 minutes on run engine-12's 1,951
+# endpoints, and was stopped.
 
 # Repair antennas by the technology LEF's rules
 repair_antennas -iterations 5
