@@ -14,7 +14,10 @@ engine-global-route``. Changes against run engine-11, each from
 - each tile's scalar register, its clock gate and its output inverters are
   moved to the tile's scalar pins after global placement;
 - slew repair again after the tree stage's setup repair;
-- hold repair on global-route parasitics, routed incrementally.
+- hold repair on global-route parasitics, routed incrementally (it had not
+  ended its first iteration after 30 minutes on 1,951 endpoints and was
+  stopped with the stage, so the stage writes no database; the script no
+  longer repairs there).
 
 Two tries stopped before the run. In the first, the scalar registers moved
 without their output inverters, which the placer had left at the east end:
