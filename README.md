@@ -26,9 +26,10 @@ routing and has its GDS, views and a full sign-off verdict; the engine
 (run engine-10) is routed with one bounded pass of detailed routing and has
 its GDS, its views and sign-off verdicts on every check but routing and
 lvs, which did not end, and drc, which could not run (see Open). Each run's commit is in `runs/runs.csv`; this page's figures
-stand at commit 591e116 and the records after it, and CI passed on a
-clean clone of 591e116 (22.6 minutes); later commits change only records,
-documents and `signoff/pending`.
+stand at commit 891acfa and the records after it, and CI passed on a
+clean clone of 891acfa (23.7 minutes); later commits change only records,
+`signoff/pending` and the engine's global-route script, which CI does not
+run.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Three changes since. Commit fde0dce
