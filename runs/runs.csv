@@ -28,3 +28,4 @@ tile-10,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (
 engine-12,engine,8ba30d6; tile of tile-6 (routed LEF from the floorplan),place,-19.9,-19.9,19.9,7728,,15386.9,92508,four-stage pair adders (8ba30d6); floorplan reads the routed tile's LEF; loader core and write-group reset copies in a region at the operand port (global placement only); scalar registers and their output inverters moved to their tiles' pins; placement parasitics -19.9 ps (1 endpoint); the stage's global-route parasitics -288.3 ps (TNS -7.6 ns): loader head_kind into the north write groups' address registers (-288.3) and ld_read_ahead into write_kv_we (-230.7); two earlier tries stopped (scalar inverters left at the east end: -396.8 ps; DPL-0036 with the region kept)
 engine-12,engine,8ba30d6; views of the routed tile (tile-6),clock tree,-85.9,-1849.7,-3.9,,,17154.2,105706,setup -85.9 ps (TNS -1.85 ns; engine-11 -309.5 ps and -23.9 ns) at SS and hold -3.9 ps at FF on placement parasitics; worst: reset copy g_logic[9] into the merge tree's gate copies (-85.9); then the accumulator's return_dk (-38.8) and the scalar gates' enable (-37.4); registers 397.4-656.1 ps (mean 640.5), memories 598.3-626.1 ps, tile pins 397.4-414.6 ps
 engine-12,engine,8ba30d6; views of the routed tile (tile-6),global route (stopped),-255.8,-28647.1,-37.6,8207,,,,overflow 8207 (M3 4538; M5 1811; M7 1151); setup -255.8 ps at SS and hold -37.6 ps at FF (1951 endpoints) on global-route parasitics before hold repair; worst: kv_read_ahead through the loader at the port into write_kv_we[1] (-255.8); write-group reset copy into the north gates (-226.5); DQ reset copy into the merge-tree gates (-212.5); head data into the LD memory (-193.1); P memory into tile 0's scalar register (-176.2); hold repair with incremental routing had not ended its first iteration after 30 min and the stage was stopped (no database)
+engine-13,engine,611f7fb (RTL of 8ba30d6); tile of tile-6 (routed LEF from the floorplan),place (failed),,,,,,,,trial of engine-12 with the loader's core (not its port) and the write-group reset copies held in the spine above the operand port instead of at the port; repair on placement parasitics before legalization read -133.0 ps after LVT repair and -30.1 ps with SLVT (u_sequencer/u_acc/read_busy; engine-12 at the same steps -88.9 and -7.4 ps); detailed placement then failed with DPL-0036, since its worktree predates the commit that drops the region after global placement; no database and no verdict on the idea
