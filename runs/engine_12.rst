@@ -74,7 +74,11 @@ across the die:
   the tiles: -176.2 ps.
 
 Next: the loader's core in the spine above the port rather than at it
-(run engine-13, its own worktree and folder, trial); reset copies per
+(run engine-13 tried it in a worktree of its own and failed in detailed
+placement, since that worktree predates the commit that drops the region
+after global placement; before legalization its repair read -30.1 ps on
+placement parasitics, against engine-12's -7.4 ps at the same step, so the
+idea has no verdict yet); reset copies per
 write group and per stretch of the merge tree's gates (RTL, the reset
 synchronizer's logic copies); tiles 0 and 1's scalar registers half way
 between the P memory and the tile. No detailed routing: timing is not
