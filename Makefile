@@ -37,6 +37,11 @@ else
 $(error TILE_FINAL_FROM is eco or route, not '$(TILE_FINAL_FROM)')
 endif
 
+# The detailed router's passes over the whole tile passed 18 GB with the default allocator and stayed
+# between 6 and 14 GB with jemalloc (apt package libjemalloc2), which the routing stages of both levels
+# use when the machine has it.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
 tile: tile-views
 
 tile-synth:

@@ -113,7 +113,7 @@ engine-route: engine-global-route
 	@$(STAGE) engine-route $(ENGINE)/logs/6_2_route.log \
 	  --in "$(ENGINE)/6_2_global_route.odb $(ENGINE)/reports/6_2_global_route.txt flow/engine/route.tcl flow/engine/routing.tcl flow/engine/timing.tcl $(ENGINE_TCL) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS)" \
 	  --out "$(ENGINE)/6_2_route.odb" -- \
-	  $(ENGINE_ENV) ROUTE_END_ITER=$(ENGINE_ROUTE_END_ITER) $(OPENROAD) flow/engine/route.tcl
+	  $(ENGINE_ENV) LD_PRELOAD=$(JEMALLOC) ROUTE_END_ITER=$(ENGINE_ROUTE_END_ITER) $(OPENROAD) flow/engine/route.tcl
 	@cat $(ENGINE)/reports/6_2_route.txt $(ENGINE)/reports/6_2_route_corners.txt
 
 # Views for chip integration from the finished engine: its abstract, and a timing model a corner to a session

@@ -18,13 +18,10 @@ tile-route: tile-cts
 	@$(STAGE) tile-route $(TILE)/logs/6_2_route.log \
 	  --in "$(TILE)/6_1_cts.odb flow/tile/route.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
 	  --out "$(TILE)/6_2_route.odb" -- \
-	  $(TILE_ENV) ROUTE_END_ITER=$(TILE_ROUTE_END_ITER) $(OPENROAD) flow/tile/route.tcl
+	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) ROUTE_END_ITER=$(TILE_ROUTE_END_ITER) $(OPENROAD) flow/tile/route.tcl
 	@cat $(TILE)/reports/6_2_route.txt $(TILE)/reports/6_2_route_corners.txt
 
 # Clock, electrical and timing repairs on the routed database, routed again to no markers
-# The router's passes over the whole tile passed 18 GB with the default allocator and stayed between 6 and
-# 14 GB with jemalloc (apt package libjemalloc2), which the stage uses when the machine has it.
-JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 tile-eco: tile-route
 	@$(STAGE) tile-eco $(TILE)/logs/6_3_eco.log \
 	  --in "$(TILE)/6_2_route.odb $(TILE)/reports/6_2_route_drc.rpt flow/tile/eco.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
