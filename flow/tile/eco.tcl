@@ -267,31 +267,40 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
-set neighbours 0
-foreach name $changed {
-  set box [[$block findInst $name] getBBox]
-  set entries {}
+
+# Drop the wires of the signal nets of a cell and of the cells beside it; return how many
+proc drop_nets_around {inst} {
+  global neighbour_gap row_height rows
+  set box [$inst getBBox]
+  set entries [list [list [$box xMin] [$box xMax] $inst]]
   foreach dy [list -$row_height 0 $row_height] {
     set y [expr {[$box yMin] + $dy}]
     if {[dict exists $rows $y]} {
       lappend entries {*}[dict get $rows $y]
     }
   }
+  set dropped 0
   foreach entry $entries {
-    lassign $entry x_min x_max inst
+    lassign $entry x_min x_max other
     if {$x_max < [$box xMin] - $neighbour_gap || $x_min > [$box xMax] + $neighbour_gap} continue
-    foreach iterm [$inst getITerms] {
+    foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
-        incr neighbours
+        incr dropped
       }
     }
   }
+  return $dropped
 }
+
+set neighbours 0
+foreach name $changed {
+  incr neighbours [drop_nets_around [$block findInst $name]]
+}
+incr rerouted $neighbours
 puts "eco: $neighbours nets of the cells beside [llength $changed] changed cells to route again"
 
 # Drop the wires of the signal nets at the routing stage's markers too. The router's first passes keep
@@ -325,16 +334,40 @@ foreach line [split [read $rpt] "\n"] {
 close $rpt
 puts "eco: $rerouted nets to route again, [llength $marker_nets] of them at markers"
 
+# Route in detail. Where the router stops at a pin without an access point (DRT-1231), on a cell that the
+# round did not change as in run tile-9, drop the wires of every net of that cell and of the cells beside
+# it and route again, at most three times; the guides of the global route stay.
+proc detailed_route_eco {log args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+      return
+    }
+    set text [exec cat $log]
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+      error "detailed routing failed: $message (see $log)"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "detailed routing stopped at a pin of $name, which is not in the database (see $log)"
+    }
+    set dropped [drop_nets_around $inst]
+    puts "eco: detailed routing stopped at a pin of $name without an access point; $dropped nets of it and the cells beside it dropped, attempt [expr {$attempt + 1}]"
+  }
+}
+
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
 set drc_report $report_dir/6_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -drc_report_iter_step 1 -verbose 1
+detailed_route_eco $report_dir/6_3_eco_route.log -output_drc $drc_report -droute_end_iter $route_end_iteration \
+  -drc_report_iter_step 1 -verbose 1
 
 # Repair antennas on the detailed routes, routing again after each repair
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route_eco $report_dir/6_3_eco_route_antenna_$antenna_rounds.log -output_drc $drc_report \
+    -droute_end_iter $route_end_iteration -verbose 1
   incr antenna_rounds
 }
 if {![design_is_routed -verbose]} {
