@@ -168,15 +168,21 @@ the same cycle as ``logic_rst_n`` or later. ``fab_engine`` ANDs
 and ready it takes. Every ``fab_clock_gate`` enable is ORed with the
 domain's reset, so that gated flops see it.
 
-The last stage of the synchronizer is built as ``LOGIC_COPIES`` reset
-registers (``g_logic[c].logic_q``) and ``PORT_COPIES`` port-enable
-registers (``g_port[c].port_q``). Every copy is its own register with the
-``keep`` attribute and is loaded from the same previous stage, so all
-copies change at the same edge and the edge table in the Resets section of
-the engine interface holds for each of them. The compute synchronizer
-``u_reset_clk`` has 22 reset copies and four port-enable copies, so that no
-single reset net spans the die. The fabric synchronizer ``u_reset_hclk``
-has one of each.
+The last two stages of the synchronizer are built per copy: each of the
+``LOGIC_COPIES`` reset registers (``g_logic[c].logic_q``) has a register of
+its own ahead of it (``g_logic[c].ahead_q``), loaded from the stretched
+reset, and the ``PORT_COPIES`` port-enable registers (``g_port[c].port_q``)
+are loaded from that reset and one shared stage (``delayed``). Every
+register has the ``keep`` attribute, and every reset copy is two stages from
+the same logic, so all copies change at the same edge and the edge table in
+the Resets section of the engine interface holds for each of them. The
+compute synchronizer ``u_reset_clk`` has 22 reset copies and four
+port-enable copies, so that no single reset net spans the die; with a stage
+ahead of each copy, the placer can set that stage between the synchronizer
+and the copy, so that no net of either stage spans the die either (run
+engine-15 after its clock tree: reset copies 6 and 19, loaded from one
+shared stage across the die, missed by 34.2 ps). The fabric synchronizer
+``u_reset_hclk`` has one of each.
 
 Copy table
 ~~~~~~~~~~

@@ -44,16 +44,25 @@ module fab_reset_sync #(
     delayed <= level;
   end
 
-  // Copy the last stage for each region
-  // Every copy is loaded from the same stage, so all copies change at the
-  // same edge. Keep stops synthesis from merging the equal registers back
-  // into one net that spans the die.
+  // Copy the last two stages for each region
+  // Each copy has its own stage ahead of it, so that the placer can set
+  // that stage between the synchronizer and the copy and no net of either
+  // stage spans the die. Every copy takes two stages from 'level', as it
+  // did through the shared stage 'delayed', which now feeds only the port
+  // enables, so all copies change at the same edge as before. Keep stops
+  // synthesis from merging the equal registers back into one.
   for (genvar c = 0; c < LOGIC_COPIES; c++) begin : g_logic
+    logic ahead_q;
     logic logic_q;
 
     (* keep = "true" *)
     always_ff @(posedge clk) begin
-      logic_q <= delayed;
+      ahead_q <= level;
+    end
+
+    (* keep = "true" *)
+    always_ff @(posedge clk) begin
+      logic_q <= ahead_q;
     end
 
     assign logic_rst_n[c] = logic_q;
