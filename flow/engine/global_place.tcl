@@ -58,6 +58,40 @@ set x1 [expr {min([lindex $pin_x end] + round($loader_region_east * $dbu), [$cor
 set loader_regions [list \
   loader_port $loader_port_cells [list $x0 [$core yMin] $x1 $tile_y] \
   loader_core $loader_core_cells [list $x0 $spine_y0 $x1 $spine_y1]]
+
+# Far write registers: a region in the spine around the point half way between the operand pins and
+# each memory, moved clear of the loader's core region, or that region itself where the point falls in it
+set core_box [lindex $loader_regions 5]
+lassign $core_box core_x0 - core_x1 -
+set pins_x [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}]
+set half_width [expr {round($far_write_width * $dbu / 2)}]
+foreach {name pattern memory} $far_write_registers {
+  set macro [$block findInst $memory]
+  if {$macro eq "NULL"} {
+    stage_error "no memory $memory for the write registers $pattern"
+  }
+  set box [$macro getBBox]
+  set x [expr {($pins_x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+  if {$x >= $core_x0 && $x <= $core_x1} {
+    lset loader_regions 4 [concat [lindex $loader_regions 4] [list $pattern]]
+    puts [format "%s: half way point %.1f um in the loader's core region, which takes the registers" \
+      $name [expr {double($x) / $dbu}]]
+    continue
+  }
+  set x0 [expr {max($x - $half_width, [$core xMin])}]
+  set x1 [expr {min($x + $half_width, [$core xMax])}]
+  if {$x1 > $core_x0 && $x0 < $core_x1} {
+    if {$x < $core_x0} {
+      set x1 $core_x0
+      set x0 [expr {$core_x0 - 2 * $half_width}]
+    } else {
+      set x0 $core_x1
+      set x1 [expr {$core_x1 + 2 * $half_width}]
+    }
+  }
+  lappend loader_regions $name [list $pattern] [list $x0 $spine_y0 $x1 $spine_y1]
+}
+
 set loader_groups {}
 set claimed [dict create]
 foreach {name patterns box} $loader_regions {
@@ -92,7 +126,7 @@ foreach {name patterns box} $loader_regions {
 # at 117,000 cells, so the place stage repairs the stitched netlist once instead.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
-# Drop the loader region once its cells are placed: the place stage's repair buffers and the operand
+# Drop the loader and far write regions once their cells are placed: the place stage's repair buffers and the operand
 # port buffers belong to no group, and detailed placement would not legalize them inside the region
 # (DPL-0036 at 1,085 cells in the first runs of engine-12)
 foreach {group region} $loader_groups {
