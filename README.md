@@ -40,7 +40,7 @@ script and settings, which are back to their content at commit 32b396d
 
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
-report, a review or a failing test. Four changes since. Commit fde0dce
+report, a review or a failing test. Five changes since. Commit fde0dce
 takes the merge tree's clock-gate enable from a register (the clock-tree
 report of run engine-10, whose worst path it was, and flat timing's worst
 path, -384.4 ps). Commit 8ba30d6 gives the merge tree's pair adders four
@@ -56,6 +56,11 @@ in place of 14), since on run engine-12's global-route parasitics the
 write groups' shared copies missed by 226.5 ps into the north groups'
 gates and the dQ path's copy by 212.5 ps into the merge tree's gate copies
 (`runs/engine_12.rst`); every copy changes at the same edge as before.
+Commit d5145fd gives each compute reset copy a register of its own ahead
+of it in place of the synchronizer's one shared stage, since run engine-15
+after its clock tree missed by 34.2 ps from that stage into copies 6 and
+19 across the die (`runs/engine_14.rst`); the copies still change at the
+same edge, so the interface's reset edges hold.
 Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 
 | Target (specification) | Limit | Measured | Source |
