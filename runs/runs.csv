@@ -39,3 +39,5 @@ engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's cl
 engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's clock stage,global route,-179.3,-9275.4,-25.8,407,,,,overflow 407 (engine-14 9992): M3 324, M6 44, M4 22, M2 14, M5 2, M7 1; setup -179.3 ps (TNS -9.3 ns; engine-14 -246.1 ps and -14.3 ns) at SS and hold -25.8 ps (TNS -1.85 ns) at FF on global-route parasitics; the scalar and kv_read_ahead paths are off the list; worst: the operand port's head registers at the pins into write_ld_data at the north-west L/D memory (-179.3) and into the write groups' address and data (-142.9 and -117.2); the accumulator's dk_copy into preload (-106.4); reset copy 6 into tile 2's scalar gate (-105.5); no detailed routing
 tile-11,tile,1737518 (tile RTL since; flow of ca66db5),route (stopped),,,,,8026,,,detailed routing bounded to ten passes (12 threads; beside the engine's runs): passes 0 to 2 left 32293 9005 and 8026 markers at 47 to 63 minutes a pass (tile-6's first three passes: 27610 6947 5934); stopped at the start of pass 3 to give the machine to the landing checks; no database
 engine-16,engine,4030066 (flow of 91fcdc8); tile of tile-11 (early LEF and views),place (stopped),,,,,,,,from engine-15's scan database: the L/D write register and gate (73 cells) and each north write group's registers gate and enables (267 cells each) moved after global placement to half way between the operand port's head registers and their memory (x 229.9 to 410.4 um in the spine); the place stage's first slew and wire-length repair had not printed past its first line after 60 minutes (engine-15's whole place stage took 37 minutes) and was stopped for the landing; no verdict on the idea
+engine-17,engine,d5145fd (flow of d1ea32a); tile of tile-11 (early LEF),global place (failed),,,,,,,,far write groups each in a placement region 30 um wide across the spine during global placement: the placer gave the regions a negative target density and stopped at its first iteration (GPL-0304); the regions were replaced by a move of each group as a whole after global placement (27d8882)
+engine-17,engine,d5145fd (flow of 27d8882); tile of tile-11 (early LEF),place (stopped),,,,,,,,from a new synthesis and floorplan: the far write groups (the L/D write register and gate and north write groups 1 3 5 and 7; 1141 cells) each moved as a whole after global placement so that its centroid stood half way from the operand port's head registers to its memory inside the spine (total half-perimeter wire length +8.8% over engine-18's; the registers' outputs to the memories 2 to 300 um each); the place stage's first repair (slew capacitance and wire length) was still at its first line after 115 minutes at 4 threads beside the tile's routing where engine-18's took about 55; stopped; the move is out of the flow again

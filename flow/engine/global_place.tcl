@@ -58,7 +58,6 @@ set x1 [expr {min([lindex $pin_x end] + round($loader_region_east * $dbu), [$cor
 set loader_regions [list \
   loader_port $loader_port_cells [list $x0 [$core yMin] $x1 $tile_y] \
   loader_core $loader_core_cells [list $x0 $spine_y0 $x1 $spine_y1]]
-
 set loader_groups {}
 set claimed [dict create]
 foreach {name patterns box} $loader_regions {
@@ -93,7 +92,7 @@ foreach {name patterns box} $loader_regions {
 # at 117,000 cells, so the place stage repairs the stitched netlist once instead.
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
-# Drop the loader regions once their cells are placed: the place stage's repair buffers and the operand
+# Drop the loader region once its cells are placed: the place stage's repair buffers and the operand
 # port buffers belong to no group, and detailed placement would not legalize them inside the region
 # (DPL-0036 at 1,085 cells in the first runs of engine-12)
 foreach {group region} $loader_groups {
@@ -186,62 +185,6 @@ for {set t 0} {$t < 8} {incr t} {
     }
   }
   puts [format "scalar register %d: %d cells moved to %.1f %.1f um" $t $moved [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-# Move each far memory's write registers as a whole, keeping their spread, so that their centroid stands
-# half way between the operand port's head registers and the memory, inside the spine; the place stage
-# legalizes them
-set head_x 0
-set head_y 0
-set heads 0
-foreach inst [$block getInsts] {
-  if {[regexp $far_write_source [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    incr head_x $x
-    incr head_y $y
-    incr heads
-  }
-}
-if {$heads == 0} {
-  stage_error "no cell matched the operand port's head registers ($far_write_source)"
-}
-set head_x [expr {$head_x / $heads}]
-set head_y [expr {$head_y / $heads}]
-foreach {name pattern memory} $far_write_registers {
-  set macro [$block findInst $memory]
-  if {$macro eq "NULL"} {
-    stage_error "no memory $memory for the write registers $pattern"
-  }
-  set box [$macro getBBox]
-  set target_x [expr {$head_x + $far_write_share * (([$box xMin] + [$box xMax]) / 2 - $head_x)}]
-  set target_y [expr {$head_y + $far_write_share * (([$box yMin] + [$box yMax]) / 2 - $head_y)}]
-  set cells {}
-  set sum_x 0
-  set sum_y 0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      lappend cells $inst
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  if {![llength $cells]} {
-    stage_error "no write register matched $pattern"
-  }
-  set dx [expr {round($target_x - double($sum_x) / [llength $cells])}]
-  set dy [expr {round($target_y - double($sum_y) / [llength $cells])}]
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set height [[$inst getMaster] getHeight]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {min(max($x + $dx, [$core xMin]), [$core xMax] - $width)}]
-    set y [expr {min(max($y + $dy, $spine_y0), $spine_y1 - $height)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  puts [format "%s: %d cells moved by %.1f %.1f um toward %.1f %.1f um, inside the spine" $name [llength $cells] \
-    [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [expr {$target_x / $dbu}] [expr {$target_y / $dbu}]]
 }
 
 estimate_parasitics -placement

@@ -85,26 +85,6 @@ set scalar_offset 4.0
 set scalar_toward_memory {0 0.5 1 0.5 2 0 3 0 4 0 5 0 6 0 7 0}
 set scalar_memories {u_sram_p/u_macro u_sram_ds/u_macro}
 
-# Write registers of the memories far from the operand port move as a whole after global placement, so
-# that their centroid stands this share of the way from the port's head registers toward their memory,
-# inside the spine, and neither the port's cycle nor the memory's crosses the whole die. Placed by the
-# wire length in run engine-15 they sat beside their memories, and the head registers reached them late
-# on global-route parasitics: the L/D write data at the north-west corner by -179.3 ps, the north write
-# groups by up to -117.2 ps (runs/engine_14.rst). Run engine-16 moved each group to one point, and its
-# place stage's first repair did not end; run engine-17's first try, a placement region for each group
-# during global placement, stopped the placer (GPL-0304 at a negative target density in the regions).
-# Each pattern names the L/D write register and gate, or a north write group (its address and data
-# registers, gate and enables) with the K/V memory it faces.
-set far_write_share 0.5
-set far_write_source {^u_loader/u_port/head_data}
-set far_write_registers {
-  far_write_ld {^(write_ld_(data|addr|we)|u_ld_write_gate/)} u_sram_ld/u_macro
-  far_write_1 {^(g_write\\\[1\\\]\.|write_kv_we\\\[1\\\]|write_qd_we\\\[2\\\])} u_sram_kv1/u_macro
-  far_write_3 {^(g_write\\\[3\\\]\.|write_kv_we\\\[3\\\]|write_qd_we\\\[3\\\])} u_sram_kv3/u_macro
-  far_write_5 {^(g_write\\\[5\\\]\.|write_kv_we\\\[5\\\]|write_qd_we\\\[6\\\])} u_sram_kv5/u_macro
-  far_write_7 {^(g_write\\\[7\\\]\.|write_kv_we\\\[7\\\]|write_qd_we\\\[7\\\])} u_sram_kv7/u_macro
-}
-
 # Power grid: rails, straps over the logic, links over the tiles and the mesh
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
