@@ -31,3 +31,4 @@ The records below say what each run showed and what followed.
    tile_stage0
    engine_14
    tile_clock_study
+   engine_17

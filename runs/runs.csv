@@ -41,3 +41,6 @@ tile-11,tile,1737518 (tile RTL since; flow of ca66db5),route (stopped),,,,,8026,
 engine-16,engine,4030066 (flow of 91fcdc8); tile of tile-11 (early LEF and views),place (stopped),,,,,,,,from engine-15's scan database: the L/D write register and gate (73 cells) and each north write group's registers gate and enables (267 cells each) moved after global placement to half way between the operand port's head registers and their memory (x 229.9 to 410.4 um in the spine); the place stage's first slew and wire-length repair had not printed past its first line after 60 minutes (engine-15's whole place stage took 37 minutes) and was stopped for the landing; no verdict on the idea
 engine-17,engine,d5145fd (flow of d1ea32a); tile of tile-11 (early LEF),global place (failed),,,,,,,,far write groups each in a placement region 30 um wide across the spine during global placement: the placer gave the regions a negative target density and stopped at its first iteration (GPL-0304); the regions were replaced by a move of each group as a whole after global placement (27d8882)
 engine-17,engine,d5145fd (flow of 27d8882); tile of tile-11 (early LEF),place (stopped),,,,,,,,from a new synthesis and floorplan: the far write groups (the L/D write register and gate and north write groups 1 3 5 and 7; 1141 cells) each moved as a whole after global placement so that its centroid stood half way from the operand port's head registers to its memory inside the spine (total half-perimeter wire length +8.8% over engine-18's; the registers' outputs to the memories 2 to 300 um each); the place stage's first repair (slew capacitance and wire length) was still at its first line after 115 minutes at 4 threads beside the tile's routing where engine-18's took about 55; stopped; the move is out of the flow again
+engine-18,engine,d5145fd (flow of d5145fd); tile of tile-11 (early LEF and views),place,4.2,0.0,19.8,1123,,15214.7,92363,from engine-17's scan database with engine-15's placement scripts (no far write move); placement parasitics +4.2 ps; the stage's global-route parasitics -69.0 ps (TNS -1.02 ns; engine-15 -89.9 ps) with overflow 1123 (engine-15 644); place stage 52 minutes at 4 threads beside the tile's routing
+engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,clock tree,-30.7,-177.5,5.2,,,17025.1,105682,setup -30.7 ps (TNS -0.18 ns; engine-15 -47.1 ps) at SS and hold +5.2 ps at FF on placement parasitics; the reset copies are off the list but copy 21 into the merge tree's gate (-7.5); worst: res_ready into dq_sent (-30.7) and dqr_valid into accepted (-24.0); head_kind into the L/D write gate (-22.3); registers 405.8-667.1 ps (mean 646.2), memories 606.9-627.9 ps, tile pins 405.8-417.1 ps
+engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,global route,-187.6,-19812.0,-31.8,540,,,,overflow 540: M3 329, M5 161, M6 28, M4 11, M2 6, M7 5; setup -187.6 ps (TNS -19.8 ns; engine-15 -179.3 ps and -9.3 ns) at SS and hold -31.8 ps (TNS -1.16 ns) at FF on global-route parasitics; worst: head data into write_ld_data at the north-west L/D memory (-187.6); dv_owed into khalf (-143.6); the P memory into tile 3's scalar register (-124.6); tile_row_value into tiles 6 and 7 (-106.0); no detailed routing
