@@ -100,3 +100,30 @@ Left for the next run: the L/D memory nearer the port and the spine, which
 changes the floorplan of the plan and needs its review, or a second write
 register stage with the read announcement a cycle earlier, which changes
 the RTL.
+
+A worked reading of the first (no tool run; lengths are Manhattan
+distances on run engine-18's placement, with the tile rows as obstacles):
+the L/D memory in the south band's gap between column 1's pair (``qrow1``
+ends at x 363.5 um) and column 2's (``kv4`` starts at x 430.6 um), centred
+(x 388.7 to 405.4 um), its top against the south strip, in R0 with its
+pins to the west. The longest write path falls from about 651 um to about
+280 um and the longest read path (to tile 6) from about 803 um to about
+447 um. Four things come with it:
+
+- the floorplan target check lists L/D as R180 with its pins east, and the
+  floorplan page, the plan's drawing and the top-level page's write
+  register table name the north-west corner: all change with it;
+- the 4:1 word select in front of ``write_ld_data`` sits in the loader's
+  core, which the flow holds in the spine, so the write path would still
+  run from the port up to the spine and back (about 280 um, crossing tile
+  row 0 twice); a copy of ``ld_word`` beside the head registers, with the
+  select at the port, would make it about 31 um;
+- the site lies in the operand port's placement region, which global
+  placement closes to cells outside the port's group, so the L/D write
+  register, its gate and the address multiplexer would land west of the
+  region's edge unless they join the group (they then need names that a
+  pattern can find, such as a small module of their own);
+- the L/D memory's 64 read bits and 9 control bits would cross tile row 0
+  near the channel between tiles 2 and 4, directly above the macro, whose
+  M1 to M4 blockage makes wires jog in the south strip; that channel's use
+  should be measured in the first run.
