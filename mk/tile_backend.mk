@@ -1,6 +1,6 @@
 # Tile clock tree, routing and finishing
 
-.PHONY: tile-cts tile-route tile-eco tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final tile-picture
 
 # Detailed routing passes; empty for the settings' bound
 TILE_ROUTE_END_ITER ?=
@@ -45,3 +45,11 @@ tile-final: $(TILE_FINAL_PREREQ)
 TILE_VIEW_STAMPS := $(addsuffix .stamp,$(TILE)/fab_tile.lef $(TILE)/fab_tile_slow.lib $(TILE)/fab_tile_typ.lib $(TILE)/fab_tile_fast.lib)
 
 tile-views: tile-final
+
+# Layout picture of the finished tile: cell density, by the engine's picture script, which reads any database
+tile-picture: tile-final
+	@$(STAGE) tile-picture $(TILE)/logs/picture.log \
+	  --in "$(TILE)/6_final.odb flow/engine/picture.tcl" \
+	  --out "$(TILE)/tile_final.png" -- \
+	  $(TILE_ENV) PICTURE_DB=$(TILE)/6_final.odb PICTURE=$(TILE)/tile_final.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -no_init -no_splash -threads $(THREADS) flow/engine/picture.tcl

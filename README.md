@@ -21,23 +21,23 @@ implementation figures come from the runs named. Runs engine-10 and tile-6
 are the frozen RTL; run engine-11 is the RTL of commit fde0dce and run
 engine-12 that of 8ba30d6. Run tile-11 is the first layout of the tile
 ports of commit 1737518 (placed and through its clock tree; its detailed
-routing was stopped after three passes), and runs engine-14 and
-engine-15 the RTL of 4030066 on that tile, through global routing (run
-engine-16 was stopped in its place stage), with two interim inputs: the placed tile's abstract in the floorplan and tile
-views from its clock stage (`runs/engine_14.rst`). No level is
-signed off: the routed tile of run tile-6 has markers left from a bounded
-detailed routing, its GDS, views and a full sign-off verdict; the engine
-(run engine-10) is routed with one bounded pass of detailed routing and has
-its GDS, its views and sign-off verdicts on every check but routing and
-lvs, which did not end, and drc, which could not run (see Open). Each
+routing ran again from its clock-tree database, see Open), and runs
+engine-14 and engine-15 the RTL of 4030066 on that tile, through global
+routing. Runs engine-17 and engine-18 are the RTL of d5145fd (a stage ahead
+of each reset copy): engine-18 through global routing with the flow's
+placement scripts, engine-17 stopped in its place stage with a move of the
+far write registers that is out of the flow again (`runs/engine_17.rst`).
+These engine runs read two interim inputs: the placed tile's abstract in
+the floorplan and tile views from its clock stage (`runs/engine_14.rst`).
+No level is signed off: the routed tile of run tile-6 has markers left from
+a bounded detailed routing, its GDS, views and a full sign-off verdict; the
+engine (run engine-10) is routed with one bounded pass of detailed routing
+and has its GDS, its views and sign-off verdicts on every check but routing
+and lvs, which did not end, and drc, which could not run (see Open). Each
 run's commit is in `runs/runs.csv`; this page's figures stand at the
-commit that last changed it, and CI passed on a clean clone of 91fcdc8
-(36.3 minutes, beside other runs); the commits after it change the
-records, `signoff/pending`, this page, and the engine's global-placement
-script and settings, which are back to their content at commit 32b396d
-(but for a comment)
-(run engine-15).
-
+commit that last changed it. CI passed on a clean clone of 8045f76 (33.2
+minutes, beside the tile's routing); the commits after it change the
+records, `signoff/pending`, this page and a picture target of the tile.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
@@ -66,7 +66,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engines 14 and 15 on interim tile views | runs engine-10 to engine-15 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`) |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views | runs engine-10 to engine-18 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) and hold +16.7 ps on global-route parasitics, not yet routed | runs tile-6 and tile-11 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
@@ -83,7 +83,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407 | runs engine-10 to engine-15; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540 | runs engine-10 to engine-18; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
 | Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
@@ -166,8 +166,18 @@ are estimates.
   north-west corner and into the north write groups (`runs/engine_14.rst`).
   Run engine-16 moves those registers half way toward their memories; its
   place stage's first repair had not moved on after 60 minutes, and it was
-  stopped without a verdict; the flow is back to run engine-15's placement
-  scripts. Both runs read interim
+  stopped without a verdict. Run engine-18 (commit d5145fd, a stage ahead
+  of each reset copy) takes the reset copies off the list after its tree
+  (-30.7 ps, TNS -0.18 ns) but reads -187.6 ps (TNS -19.8 ns) on
+  global-route parasitics, with the port's head registers into the L/D
+  write register at the north-west corner (-187.6 ps) and the L/D feeder
+  into tiles 6 and 7 (-106.0 ps) among the worst: the L/D memory's corner
+  sets both. Run engine-17 moved the far write groups as a whole instead of
+  to one point, and its place stage's first repair again did not end (115
+  minutes, where engine-18's took about 55), so the move is out of the flow
+  (`runs/engine_17.rst`). The record there works through the L/D memory in
+  the south band's gap between columns 1 and 2, which changes the plan's
+  floorplan and has not run. These runs read interim
   tile views (the placed tile's abstract, the clock stage's timing).
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
@@ -201,16 +211,20 @@ are estimates.
   routed tile (`make tile-eco`, now in the chain to `tile-final`) has not
   finished a run: tile-7, tile-8 and tile-10 were stopped to give the
   machine to the engine, and tile-9 stopped in the router's third pass with
-  DRT-1231 (a pin without an access point) at a cell it had not changed;
+  DRT-1231 (a pin without an access point) at a cell it had not changed
+  (the stage now drops that cell's and its neighbours' wires and routes
+  again, at most three times, commit 460ab21, not yet run on a tile);
   each of its router passes over the whole tile takes 35 to 40 minutes
   (`runs/runs.csv`). Run tile-11, the first layout with the ports of commit
   1737518, left its clock stage at -31.6 ps on global-route parasitics
   (its repair margins raised to 70 ps setup and 25 ps hold, commit
-  ca66db5); its detailed routing (ten passes at most, 12 threads) left
-  32,293, 9,005 and 8,026 markers after its first three passes, at 47 to
-  63 minutes a pass beside the engine's runs, and was stopped at the start
-  of its fourth, so there is no routed database of it. Run tile-6's router
-  did most of its work in its fourth and fifth passes.
+  ca66db5). Its detailed routing ran twice from that database: bounded
+  to ten passes beside the engine's runs, it was stopped after three
+  (32,293, 9,005 and 8,026 markers at 47 to 63 minutes a pass); run again
+  with the settings' bound of 64 passes, 12 threads and jemalloc (peak
+  19.5 GB), its passes 0 to 8 left 32,293, 9,005, 8,026, 879, 254, 87,
+  55, 25 and 25 markers in 36, 52, 49, 35, 16, 12, 22, 11 and 9 minutes
+  (pass 9 was still running when this page was written).
 - The tile's stage-slack table spreads 153.2 ps against 90 ps over stages
   1 to 13 (run tile-6: stage 13 at +77.0 ps, stage 1, the dot path's
   `product_1` and `quad_maximum_1`, at -76.1 ps), and stage 0, the selects
