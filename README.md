@@ -21,7 +21,7 @@ implementation figures come from the runs named. Runs engine-10 and tile-6
 are the frozen RTL; run engine-11 is the RTL of commit fde0dce and run
 engine-12 that of 8ba30d6. Run tile-11 is the first layout of the tile
 ports of commit 1737518 (placed and through its clock tree; its detailed
-routing ran again from its clock-tree database, see Open), and runs
+routing ran again from its clock-tree database and is clean, see Open), and runs
 engine-14 and engine-15 the RTL of 4030066 on that tile, through global
 routing. Runs engine-17 and engine-18 are the RTL of d5145fd (a stage ahead
 of each reset copy): engine-18 through global routing with the flow's
@@ -67,7 +67,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
 | Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views | runs engine-10 to engine-18 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`) |
-| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) and hold +16.7 ps on global-route parasitics, not yet routed | runs tile-6 and tile-11 |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO | runs tile-6 and tile-11 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
@@ -81,7 +81,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | SLVT share | at most 28% | tile 19.3%; engine 20.1% routed (engine-11 21.2% after its tree) | runs tile-6, engine-10 and engine-11 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
-| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
+| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540 | runs engine-10 to engine-18; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
@@ -222,9 +222,19 @@ are estimates.
   to ten passes beside the engine's runs, it was stopped after three
   (32,293, 9,005 and 8,026 markers at 47 to 63 minutes a pass); run again
   with the settings' bound of 64 passes, 12 threads and jemalloc (peak
-  19.5 GB), its passes 0 to 8 left 32,293, 9,005, 8,026, 879, 254, 87,
-  55, 25 and 25 markers in 36, 52, 49, 35, 16, 12, 22, 11 and 9 minutes
-  (pass 9 was still running when this page was written).
+  19.5 GB), it routed clean in 13 passes and 5 hours 8 minutes (32,293,
+  9,005, 8,026, 879, 254, 87, 55, 25, 25, 13, 3, 3 and 0 markers; passes 9
+  and 12 took 50 and 11 minutes on windows around 25 and 3 markers): no
+  router markers, no antenna violations, global-route overflow 0. On
+  extracted parasitics it reads -181.1 ps setup at SS (TNS -5.03 ns) and
+  +13.7 ps hold at FF, 246.9 ps mean insertion and 75.7 ps skew, with 226
+  slew misses over 320 ps (up to 516 ps): the worst path starts at a
+  source register (`own_q[52]`) driving 32 fF at 425 ps of slew, a wire
+  that routing made longer than the clock stage's estimate (-31.6 ps
+  there), and the port inputs `in_valid` into the broadcast gate read
+  -179.9 ps. Those are the ECO round's repairs, which have not run on it.
+  `make tile-final TILE_FINAL_FROM=route` was started on it at the end of
+  this working period; its views and sign-off have not run.
 - The tile's stage-slack table spreads 153.2 ps against 90 ps over stages
   1 to 13 (run tile-6: stage 13 at +77.0 ps, stage 1, the dot path's
   `product_1` and `quad_maximum_1`, at -76.1 ps), and stage 0, the selects
