@@ -206,7 +206,7 @@ are estimates.
   as well as the top's; run engine-11's tree is tighter (top registers up
   to 687.1 ps, memories 627.9 to 650.0 ps, tile pins 426.3 to 438.3 ps on
   placement parasitics) but is not yet routed or measured flat.
-- The tile's routing is not clean (51 markers, 6 LVS shorts, run tile-6),
+- The tile's routing of run tile-6 is not clean (51 markers, 6 LVS shorts),
   and its sign-off fails slack, clocks and electrical. The ECO stage on the
   routed tile (`make tile-eco`, now in the chain to `tile-final`) has not
   finished a run: tile-7, tile-8 and tile-10 were stopped to give the
@@ -233,8 +233,16 @@ are estimates.
   that routing made longer than the clock stage's estimate (-31.6 ps
   there), and the port inputs `in_valid` into the broadcast gate read
   -179.9 ps. Those are the ECO round's repairs, which have not run on it.
-  `make tile-final TILE_FINAL_FROM=route` was started on it at the end of
-  this working period; its views and sign-off have not run.
+  `make tile-final TILE_FINAL_FROM=route` finished it (GDS 107.0 MB), and
+  `make tile-views` and `make tile-picture` ran on it (`doc/tile_final.png`,
+  cell density of the finished tile). A full `signoff run
+  signoff/tile.toml --record` was started on it and had not ended at the
+  landing; its finished checks: lock, design, placement, size, structure,
+  grid, bench, crossings, equiv, coverage, parasitics, corners and rtl
+  pass; slack is open (-181.1 ps setup at SS, the same as the flow's) and
+  electrical open (226 slew misses at SS); lvs passed every item of the
+  layout and failed only because the pending row for run tile-6's six
+  shorts matched nothing, and that row is removed.
 - The tile's stage-slack table spreads 153.2 ps against 90 ps over stages
   1 to 13 (run tile-6: stage 13 at +77.0 ps, stage 1, the dot path's
   `product_1` and `quad_maximum_1`, at -76.1 ps), and stage 0, the selects
