@@ -86,8 +86,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540 | runs engine-10 to engine-18; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
-| Full sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, LVS clean in sign-off, hold +13.7 ps at FF, its DRC not yet judged; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | run tile-11: not ended at the landing (13 checks pass; slack and electrical open; lvs clean but for a stale pending row, now removed); run tile-6: SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
