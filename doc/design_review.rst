@@ -171,3 +171,89 @@ Second review
        until the register block is out of reset
      - ``+test=reset_fabric`` (first access with ``hready`` driven by
        another slave)
+
+Floorplan change: the L/D memory
+--------------------------------
+
+Run engine-18 read its two worst kinds of path on global-route parasitics at
+the L/D memory, at the plan's place at the west end of the north band: the
+operand port's head registers into ``write_ld_data`` (-187.6 ps at SS, about
+650 um of wire) and the L/D feeder's ``tile_row_value`` into tiles 6 and 7
+(-106.0 ps, about 800 um). The memory moved to the south band, centred in the
+gap between the pairs of columns 1 and 2 (R0, pins west, its top against the
+strip). The change was read against the requirements and the plan by a reader
+with no part in it, who worked the lengths, track counts and regions of the
+new place from run engine-20's floorplan and run engine-18's placement; no
+layout tool was run for the reading. Its verdict was to accept with changes.
+The length figures are Manhattan estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L-1
+     - moderate
+     - The operand port's placement region (x 360.7 to 475.8 um, up to
+       the south tile row) now holds the macro and the whole 25 um gap in
+       front of its pins, and global placement keeps every cell outside the
+       port's group out of it: the 72 ``write_ld_*`` flops, the L/D write
+       gate, reset copy ``g_logic[20]``, the address and enable multiplexer
+       and the feeder's read selects land 32 to 51 um from the macro pins
+       at best
+     - None yet: no setup miss is shown (the write and read paths are
+       estimated at +200 ps or more); a module of its own for the L/D
+       access logic, which the port's group could name, is left for a later
+       RTL change
+     - Setup and hold at ``write_ld_*`` and at the macro pins in run
+       engine-20
+   * - L-2
+     - moderate
+     - The 4:1 word select in front of ``write_ld_data`` stays in the
+       loader's core, which the flow holds in the spine, so the write runs
+       from the port up to the spine and back down (about 326 um, crossing
+       tile row 0 twice) where a select at the port would take about 31 to
+       75 um
+     - None yet: the fix (a copy of ``ld_word`` at the port and the select
+       there) changes the RTL; the reading shows no setup miss from the
+       round trip
+     - Setup into ``write_ld_data`` in run engine-20
+   * - L-3
+     - minor
+     - The L/D buses now cross tile row 0 (about 112 to 144 nets), where
+       the plan allowed a tile only its K/V bus and one Q/dO or loader bus
+       on M7; over tile 2 M7 would carry about 627 nets of 2,152 tracks
+       (29%), and the channel between tiles 2 and 4 has 315 M3, 236 M5 and
+       177 M7 tracks
+     - The plan's M7 sentence names the L/D buses
+     - Congestion over x 355 to 403 um in run engine-20
+   * - L-4
+     - minor
+     - The macro's M1 to M4 blockage lies under the whole open width of
+       the channel between tiles 2 and 4, so M3 wires from the port jog in
+       the south strip there
+     - None before a run; if the strip overflows there, the macro moves
+       east to x 402.678 um, clear of the channel
+     - Strip congestion at x 386 to 403 um in run engine-20
+   * - L-5
+     - minor
+     - The loader's core fills the centre of the spine, so the L/D
+       feeder lands west of it, about 325 to 350 um from the pins of tiles
+       6 and 7 rather than about 225 um
+     - The plan says where the feeder lands
+     - ``tile_row_value`` paths into tiles 6 and 7 in run engine-20
+   * - L-6
+     - moderate
+     - The east edge of the operand port's region (x 475.8 um) leaves
+       only 1.94 um of the pin channel of ``u_sram_kv4`` and
+       ``u_sram_qcol0`` outside it, where ``g_write[4]`` and the hold
+       buffers of those pins stand; run engine-18's overflow in the south
+       band piled up there (29 tracks, 33 used at 478.2, 85.5 um). This is
+       older than the move.
+     - None yet; ending the region west of ``u_sram_kv4``, or a group of
+       its own for ``g_write[4]``, is for the next placement change
+     - Congestion at x 463 to 495 um in run engine-20

@@ -4,7 +4,9 @@ Engine floorplan
 The engine is a row of four tile columns between a west section and an east
 section. Each column holds two tiles that face each other across the feeder
 spine, with a band of memories outboard of each tile. The west section holds
-the staged dQ pair, the L/D memory and the port logic of the west edge. The
+the staged dQ pair and the port logic of the west edge. The L/D memory stands
+in the south band between the pairs of columns 1 and 2, beside the operand
+port. The
 east section holds the six 256x128 memories that serve only the spine. All
 sizes below are computed by the floorplan script from the tile's abstract and
 the memories' abstracts, so they follow the tile when it changes. The figures
@@ -95,9 +97,10 @@ registers and the hold buffers that the macro pins need.
    * - West end of the south band
      - ``u_sram_dq0``, MY
      - ``u_sram_dq1``, R0
-   * - West end of the north band
-     - ``u_sram_ld``, R180, pins toward column 0
+   * - South band, centred between the pairs of columns 1 and 2, against
+       the strip
      -
+     - ``u_sram_ld``, R0
    * - East end, at the north band
      - ``u_sram_p``, R180
      - ``u_sram_ds``, MX

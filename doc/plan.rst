@@ -140,13 +140,13 @@ Engine
 .. code-block:: text
 
           +----+------------------------------------------------+--------+
-   north  | LD | KV1 dO    | KV3 dO    | KV5 dO    | KV7 dO    | P  dS  |
+   north  |    | KV1 dO    | KV3 dO    | KV5 dO    | KV7 dO    | P  dS  |
    band   +----+------------------------------------------------+        |
           |    | tile 1    : tile 3    : tile 5    : tile 7    | dK dK  |
    west   |AHB |============ feeder spine =====================|        |  east
    ports  |    | tile 0    : tile 2    : tile 4    : tile 6    | dV dV  |
    south  +----+------------------------------------------------+        |
-   band   |dQ dQ| KV0 Q    | KV2 Q     | KV4 Q     | KV6 Q     |        |
+   band   |dQ dQ| KV0 Q    | KV2 Q   LD| KV4 Q     | KV6 Q     |        |
           +----+------------------------------------------------+--------+
      clock entry at the southwest corner; operand-in and result-out on
      the south edge; return, semaphore, AHB, scan and hclk on the west edge
@@ -169,10 +169,16 @@ broadcast source. The six 256x128 macros serve only the spine and stand in
 three pin-facing pairs at its east end, so their buses cross no tile. The
 staged dQ pair stands at the west end of the south band, between the
 west-edge return and semaphore ports and the south-edge result-out ports.
+The L/D macro stands in the south band between the pairs of columns 1 and
+2, beside the operand port that writes it; its feeder sits in the spine just
+west of the loader's core, above the macro. (The first plan put it at the
+west end of the north band; see the floorplan change on the design review
+page.)
 
 The tiles route on M1 to M6, so the top crosses a tile only on M7, which
 runs north to south. Over a tile, M7 carries that tile's K/V bus, at most one
-Q/dO or loader bus, and the via stacks of the power grid. The top routes M1
+Q/dO or loader bus, and the via stacks of the power grid; over tile 2 or 4
+it also carries the L/D memory's read and write buses to the spine. The top routes M1
 to M7 and keeps M8 and M9 for power.
 
 Clocks and resets

@@ -121,34 +121,44 @@ same cycle. The L/D macro has a write register of its own.
 
    * - Write register
      - Macros
+     - Band
      - Reset copy
    * - ``g_write[0]``
      - ``u_sram_kv0``, ``u_sram_qrow0``
      - south
+     - ``g_logic[12]``
    * - ``g_write[1]``
      - ``u_sram_kv1``, ``u_sram_dorow0``
      - north
+     - ``g_logic[13]``
    * - ``g_write[2]``
      - ``u_sram_kv2``, ``u_sram_qrow1``
      - south
+     - ``g_logic[14]``
    * - ``g_write[3]``
      - ``u_sram_kv3``, ``u_sram_dorow1``
      - north
+     - ``g_logic[15]``
    * - ``g_write[4]``
      - ``u_sram_kv4``, ``u_sram_qcol0``
      - south
+     - ``g_logic[16]``
    * - ``g_write[5]``
      - ``u_sram_kv5``, ``u_sram_docol0``
      - north
+     - ``g_logic[17]``
    * - ``g_write[6]``
      - ``u_sram_kv6``, ``u_sram_qcol1``
      - south
+     - ``g_logic[18]``
    * - ``g_write[7]``
      - ``u_sram_kv7``, ``u_sram_docol1``
      - north
+     - ``g_logic[19]``
    * - L/D write register
      - ``u_sram_ld``
-     - north
+     - south, between columns 1 and 2
+     - ``g_logic[20]``
 
 dS addresses 0 to 3 briefly hold P row 0, from S burst 1 to dP burst 1.
 The last S results are written to P in the same cycles in which dP burst 0

@@ -21,7 +21,7 @@ set plan_memory_places {
   kv1 {R180 east} kv3 {R180 east} kv5 {R180 east} kv7 {R180 east}
   qrow0 {R0 west} qrow1 {R0 west} qcol0 {R0 west} qcol1 {R0 west}
   dorow0 {MX west} dorow1 {MX west} docol0 {MX west} docol1 {MX west}
-  dq0 {MY east} dq1 {R0 west} ld {R180 east}
+  dq0 {MY east} dq1 {R0 west} ld {R0 west}
   p {R180 east} ds {MX west} dk0 {MY east} dk1 {R0 west} dv0 {MY east} dv1 {R0 west}
 }
 

@@ -132,9 +132,14 @@ for {set column 0} {$column < 4} {incr column} {
 place_at [find_instance {^u_sram_dq0[./]u_macro$}] $dq_x $core_y0 MY
 place_at [find_instance {^u_sram_dq1[./]u_macro$}] [snap [expr {$dq_x + $wide_w + $pair_channel}] $memory_snap_x] $core_y0 R0
 
-# Place L/D at the west end of the north band, pins toward column 0
-set ld_x [snap [expr {$columns_x - $section_gap - $ld_w}] $memory_snap_x]
-place_at [find_instance {^u_sram_ld[./]u_macro$}] $ld_x [snap [expr {$core_y1 - $ld_h}] $memory_snap_y] R180
+# Place L/D in the south band's gap between column 1's pair and column 2's, centred, its top against the
+# strip and its pins west. The loader writes it from the operand port below the centre of the spine, and
+# the L/D feeder reads it into every tile: at the west end of the north band (run engine-18) the write
+# crossed about 650 um and the read into tile 6 about 800 um, the worst paths on global-route parasitics.
+set gap_x0 [[[find_instance "^u_sram_[lindex $south_pairs 1 1]\[./\]u_macro\$"] getBBox] xMax]
+set gap_x1 [[[find_instance "^u_sram_[lindex $south_pairs 2 0]\[./\]u_macro\$"] getBBox] xMin]
+set ld_x [snap [expr {($gap_x0 + $gap_x1) / 2.0 / $dbu - $ld_w / 2}] $memory_snap_x]
+place_at [find_instance {^u_sram_ld[./]u_macro$}] $ld_x [snap [expr {$core_y0 + $band_h - $ld_h}] $memory_snap_y] R0
 
 # Place the 256x128 pairs at the east end: P/dS north, dK at the spine, dV south
 set spine_middle [expr {$spine_y + ($row1_y - $spine_y) / 2.0}]
