@@ -23,26 +23,26 @@ engine-11,engine,fde0dce; views of the routed tile (tile-6),clock tree,-309.5,-2
 tile-8,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO as tile-7 (same 137 added 128 resized 121 Vt swaps); started three times beside the engine-10 sign-off: stopped twice by a memory guard that protects the sign-off run (available memory under 3 GB) and once at 40% of the router's first pass (4993 markers so far at 4 threads) to give the machine to engine-11's global route; no database
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route (M7 at 0.25),-384.1,-48511.7,-74.0,35225,,,,global route with every layer's capacity cut by 0.25: overflow 35225 (M3 23127; M5 9042; M7 2608); of the congestion report's overflow 17000 is vertical in the tile rows at x 250-400 (the two middle channels); setup -384.1 ps at SS and hold -74.0 ps at FF on global-route parasitics; a probe with M7 at full capacity (same tree; 7.7 min) routed with 6544
 engine-11,engine,fde0dce; views of the routed tile (tile-6),global route,-399.4,-44875.9,-40.9,6072,,,,global-route stage with M7 at full capacity (M2-M6 at 0.25): overflow 6072 (M3 4179; M5 968; M7 662) against 35225; non-default rules off 395 clock nets; setup -399.4 ps (TNS -44.9 ns) and hold -7.3 ps at SS; hold -40.9 ps (TNS -8.3 ns) at FF on global-route parasitics; 12 min at 8 threads; detailed routing not run (the engine's sign-off run held the memory)
-tile-9,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (failed),,,,,,,58697 (137 added),the ECO of tile-7 and tile-8 (137 added 128 resized 121 Vt swaps) at 6 threads with jemalloc; 1595 nets to route again; router passes 15416 and 3311 markers (36 and 39 min); stopped in pass 2 with DRT-1231 (no access point) at u_dot/product_2[255]'s scan-enable pin, a cell the ECO had not changed; no database
+tile-9,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (failed),,,,,,,58697 (137 added),"the ECO of tile-7 and tile-8 (137 added 128 resized 121 Vt swaps) at 6 threads with jemalloc; 1595 nets to route again; router passes 15416 and 3311 markers (36 and 39 min); stopped in pass 2 with DRT-1231 (no access point) at u_dot/product_2[255]'s scan-enable pin, a cell the ECO had not changed; no database"
 tile-10,tile,cc3e37e (tile RTL unchanged at 97e789c),ECO (stopped),,,,,,,58697 (137 added),the same ECO with the wires of the changed cells' neighbours in the rows above and below dropped too (3454 nets to route again); pass 0 left 22282 markers; stopped in pass 1 to give the machine to runs engine-12 and engine-13 (the ECO's passes over the whole tile take 35 to 40 minutes each at 8 threads); no database
 engine-12,engine,8ba30d6; tile of tile-6 (routed LEF from the floorplan),place,-19.9,-19.9,19.9,7728,,15386.9,92508,four-stage pair adders (8ba30d6); floorplan reads the routed tile's LEF; loader core and write-group reset copies in a region at the operand port (global placement only); scalar registers and their output inverters moved to their tiles' pins; placement parasitics -19.9 ps (1 endpoint); the stage's global-route parasitics -288.3 ps (TNS -7.6 ns): loader head_kind into the north write groups' address registers (-288.3) and ld_read_ahead into write_kv_we (-230.7); two earlier tries stopped (scalar inverters left at the east end: -396.8 ps; DPL-0036 with the region kept)
-engine-12,engine,8ba30d6; views of the routed tile (tile-6),clock tree,-85.9,-1849.7,-3.9,,,17154.2,105706,setup -85.9 ps (TNS -1.85 ns; engine-11 -309.5 ps and -23.9 ns) at SS and hold -3.9 ps at FF on placement parasitics; worst: reset copy g_logic[9] into the merge tree's gate copies (-85.9); then the accumulator's return_dk (-38.8) and the scalar gates' enable (-37.4); registers 397.4-656.1 ps (mean 640.5), memories 598.3-626.1 ps, tile pins 397.4-414.6 ps
+engine-12,engine,8ba30d6; views of the routed tile (tile-6),clock tree,-85.9,-1849.7,-3.9,,,17154.2,105706,"setup -85.9 ps (TNS -1.85 ns; engine-11 -309.5 ps and -23.9 ns) at SS and hold -3.9 ps at FF on placement parasitics; worst: reset copy g_logic[9] into the merge tree's gate copies (-85.9); then the accumulator's return_dk (-38.8) and the scalar gates' enable (-37.4); registers 397.4-656.1 ps (mean 640.5), memories 598.3-626.1 ps, tile pins 397.4-414.6 ps"
 engine-12,engine,8ba30d6; views of the routed tile (tile-6),global route (stopped),-255.8,-28647.1,-37.6,8207,,,,overflow 8207 (M3 4538; M5 1811; M7 1151); setup -255.8 ps at SS and hold -37.6 ps at FF (1951 endpoints) on global-route parasitics before hold repair; worst: kv_read_ahead through the loader at the port into write_kv_we[1] (-255.8); write-group reset copy into the north gates (-226.5); DQ reset copy into the merge-tree gates (-212.5); head data into the LD memory (-193.1); P memory into tile 0's scalar register (-176.2); hold repair with incremental routing had not ended its first iteration after 30 min and the stage was stopped (no database)
-engine-13,engine,611f7fb (RTL of 8ba30d6); tile of tile-6 (routed LEF from the floorplan),place (failed),,,,,,,,trial of engine-12 with the loader's core (not its port) and the write-group reset copies held in the spine above the operand port instead of at the port; repair on placement parasitics before legalization read -133.0 ps after LVT repair and -30.1 ps with SLVT (u_sequencer/u_acc/read_busy; engine-12 at the same steps -88.9 and -7.4 ps); detailed placement then failed with DPL-0036, since its worktree predates the commit that drops the region after global placement; no database and no verdict on the idea
+engine-13,engine,611f7fb (RTL of 8ba30d6); tile of tile-6 (routed LEF from the floorplan),place (failed),,,,,,,,"trial of engine-12 with the loader's core (not its port) and the write-group reset copies held in the spine above the operand port instead of at the port; repair on placement parasitics before legalization read -133.0 ps after LVT repair and -30.1 ps with SLVT (u_sequencer/u_acc/read_busy; engine-12 at the same steps -88.9 and -7.4 ps); detailed placement then failed with DPL-0036, since its worktree predates the commit that drops the region after global placement; no database and no verdict on the idea"
 tile-11,tile,1737518 (tile RTL since; flow of ca66db5),place,2.3,0.0,19.0,,,7385.9,53480,first layout of the tile with the select lookahead ports of 1737518 (registered selects before the decode); 12 threads; synthesis to placement about 26 minutes; SLVT 18.4%; utilization 59.6%
 tile-11,tile,1737518 (tile RTL since; flow of ca66db5),clock tree,16.7,0.0,14.0,,,8560.5,63397,repair on the stage's global-route parasitics with 70 ps setup and 25 ps hold margins (ca66db5): -82.2 ps before and -31.6 ps (TNS -1.07 ns) after at SS and hold +16.7 ps at FF on those parasitics; insertion 226.0 to 281.6 ps (mean 257.2) and 55.7 ps skew; the two hold repairs (3080 and 6190 endpoints) took about 20 and 35 minutes; stage 82 minutes; worst path lane-select source register through the lane multiplexer and exponent sum into the dot path's quad_maximum_1
 engine-14,engine,4030066; tile of tile-11 (early LEF and views),place,-12.1,-22.9,19.9,7884,,15405.8,92737,one reset copy per write group and for the merge tree (4030066); floorplan on the placed tile's early abstract (its M1-M6 obstruction is the routed one's; implant layers differ); loader core and port in the region at the port; placement parasitics -12.1 ps; the stage's global-route parasitics -315.9 ps (TNS -4.2 ns): loader into the north write groups' addresses (g_write[7] -315.9) and head data into write_ld_data (-135.9); place stage 55 minutes at 8 threads beside the tile's clock stage
-engine-14,engine,4030066; interim tile views from tile-11's clock stage,clock tree,-43.0,-511.3,2.5,,,17131.5,105641,setup -43.0 ps (TNS -0.51 ns; engine-12 -85.9 ps and -1.85 ns) at SS and hold +2.5 ps at FF on placement parasitics; the reset-copy paths are off the list; worst: the step scheduler's khalf (-43.0) and reset copy 6 (-41.5); registers 379.0-635.6 ps (mean 617.3), memories 578.7-600.0 ps, tile pins 379.0-393.3 ps; tile views from its clock stage, since the tile was not yet routed
+engine-14,engine,4030066; interim tile views from tile-11's clock stage,clock tree,-43.0,-511.3,2.5,,,17131.5,105641,"setup -43.0 ps (TNS -0.51 ns; engine-12 -85.9 ps and -1.85 ns) at SS and hold +2.5 ps at FF on placement parasitics; the reset-copy paths are off the list; worst: the step scheduler's khalf (-43.0) and reset copy 6 (-41.5); registers 379.0-635.6 ps (mean 617.3), memories 578.7-600.0 ps, tile pins 379.0-393.3 ps; tile views from its clock stage, since the tile was not yet routed"
 engine-14,engine,4030066; interim tile views from tile-11's clock stage,global route,-246.1,-14262.9,-63.5,9992,,,,overflow 9992; setup -246.1 ps (TNS -14.3 ns; engine-12 -255.8 ps and -28.6 ns) at SS and hold -63.5 ps at FF on global-route parasitics; worst: the P memory into tile 0's scalar register at the west end (-246.1 over about 600 um); kv_read_ahead through the loader at the port into the L/D write gate (-226.8) and write_qd_we[2] (-169.1); cfg_scale into tiles 6 and 7 (-135.8); head data into write_ld_data (-129.6); no detailed routing: timing not near met
 engine-15,engine,4030066 (flow of 32b396d); tile of tile-11 (early LEF and views),place,3.6,0.0,19.8,644,,15310.2,92668,from engine-14's scan database: loader core held in the spine above the operand port and its port at the pins (global placement only); tiles 0 and 1's scalar registers half way to the P and dS memories; placement parasitics +3.6 ps; the stage's global-route parasitics -89.9 ps (TNS -1.18 ns; engine-14 -315.9 ps and -4.2 ns) with overflow 644 (engine-14 7884): head data into write_ld_data (-89.9) and the accumulator's acc_out_data (-58.5) the worst
-engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's clock stage,clock tree,-47.1,-223.1,0.7,,,17025.5,105002,setup -47.1 ps (TNS -0.22 ns; 10 endpoints; engine-14 -43.0 ps and -0.51 ns) at SS and hold +0.7 ps at FF on placement parasitics; worst: the loader's L/D write-gate enable (-47.1) and the result arbiter's dq_sent (-38.1); reset copies 6 and 19 from the synchronizer's shared stage across the die (-34.2); registers 389.3-641.8 ps (mean 627.9), memories 588.9-611.6 ps, tile pins 389.3-400.0 ps
-engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's clock stage,global route,-179.3,-9275.4,-25.8,407,,,,overflow 407 (engine-14 9992): M3 324, M6 44, M4 22, M2 14, M5 2, M7 1; setup -179.3 ps (TNS -9.3 ns; engine-14 -246.1 ps and -14.3 ns) at SS and hold -25.8 ps (TNS -1.85 ns) at FF on global-route parasitics; the scalar and kv_read_ahead paths are off the list; worst: the operand port's head registers at the pins into write_ld_data at the north-west L/D memory (-179.3) and into the write groups' address and data (-142.9 and -117.2); the accumulator's dk_copy into preload (-106.4); reset copy 6 into tile 2's scalar gate (-105.5); no detailed routing
+engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's clock stage,clock tree,-47.1,-223.1,0.7,,,17025.5,105002,"setup -47.1 ps (TNS -0.22 ns; 10 endpoints; engine-14 -43.0 ps and -0.51 ns) at SS and hold +0.7 ps at FF on placement parasitics; worst: the loader's L/D write-gate enable (-47.1) and the result arbiter's dq_sent (-38.1); reset copies 6 and 19 from the synchronizer's shared stage across the die (-34.2); registers 389.3-641.8 ps (mean 627.9), memories 588.9-611.6 ps, tile pins 389.3-400.0 ps"
+engine-15,engine,4030066 (flow of 32b396d); interim tile views from tile-11's clock stage,global route,-179.3,-9275.4,-25.8,407,,,,"overflow 407 (engine-14 9992): M3 324, M6 44, M4 22, M2 14, M5 2, M7 1; setup -179.3 ps (TNS -9.3 ns; engine-14 -246.1 ps and -14.3 ns) at SS and hold -25.8 ps (TNS -1.85 ns) at FF on global-route parasitics; the scalar and kv_read_ahead paths are off the list; worst: the operand port's head registers at the pins into write_ld_data at the north-west L/D memory (-179.3) and into the write groups' address and data (-142.9 and -117.2); the accumulator's dk_copy into preload (-106.4); reset copy 6 into tile 2's scalar gate (-105.5); no detailed routing"
 tile-11,tile,1737518 (tile RTL since; flow of ca66db5),route (stopped),,,,,8026,,,detailed routing bounded to ten passes (12 threads; beside the engine's runs): passes 0 to 2 left 32293 9005 and 8026 markers at 47 to 63 minutes a pass (tile-6's first three passes: 27610 6947 5934); stopped at the start of pass 3 to give the machine to the landing checks; no database
 engine-16,engine,4030066 (flow of 91fcdc8); tile of tile-11 (early LEF and views),place (stopped),,,,,,,,from engine-15's scan database: the L/D write register and gate (73 cells) and each north write group's registers gate and enables (267 cells each) moved after global placement to half way between the operand port's head registers and their memory (x 229.9 to 410.4 um in the spine); the place stage's first slew and wire-length repair had not printed past its first line after 60 minutes (engine-15's whole place stage took 37 minutes) and was stopped for the landing; no verdict on the idea
 engine-17,engine,d5145fd (flow of d1ea32a); tile of tile-11 (early LEF),global place (failed),,,,,,,,far write groups each in a placement region 30 um wide across the spine during global placement: the placer gave the regions a negative target density and stopped at its first iteration (GPL-0304); the regions were replaced by a move of each group as a whole after global placement (27d8882)
 engine-17,engine,d5145fd (flow of 27d8882); tile of tile-11 (early LEF),place (stopped),,,,,,,,from a new synthesis and floorplan: the far write groups (the L/D write register and gate and north write groups 1 3 5 and 7; 1141 cells) each moved as a whole after global placement so that its centroid stood half way from the operand port's head registers to its memory inside the spine (total half-perimeter wire length +8.8% over engine-18's; the registers' outputs to the memories 2 to 300 um each); the place stage's first repair (slew capacitance and wire length) was still at its first line after 115 minutes at 4 threads beside the tile's routing where engine-18's took about 55; stopped; the move is out of the flow again
 engine-18,engine,d5145fd (flow of d5145fd); tile of tile-11 (early LEF and views),place,4.2,0.0,19.8,1123,,15214.7,92363,from engine-17's scan database with engine-15's placement scripts (no far write move); placement parasitics +4.2 ps; the stage's global-route parasitics -69.0 ps (TNS -1.02 ns; engine-15 -89.9 ps) with overflow 1123 (engine-15 644); place stage 52 minutes at 4 threads beside the tile's routing
-engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,clock tree,-30.7,-177.5,5.2,,,17025.1,105682,setup -30.7 ps (TNS -0.18 ns; engine-15 -47.1 ps) at SS and hold +5.2 ps at FF on placement parasitics; the reset copies are off the list but copy 21 into the merge tree's gate (-7.5); worst: res_ready into dq_sent (-30.7) and dqr_valid into accepted (-24.0); head_kind into the L/D write gate (-22.3); registers 405.8-667.1 ps (mean 646.2), memories 606.9-627.9 ps, tile pins 405.8-417.1 ps
-engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,global route,-187.6,-19812.0,-31.8,540,,,,overflow 540: M3 329, M5 161, M6 28, M4 11, M2 6, M7 5; setup -187.6 ps (TNS -19.8 ns; engine-15 -179.3 ps and -9.3 ns) at SS and hold -31.8 ps (TNS -1.16 ns) at FF on global-route parasitics; worst: head data into write_ld_data at the north-west L/D memory (-187.6); dv_owed into khalf (-143.6); the P memory into tile 3's scalar register (-124.6); tile_row_value into tiles 6 and 7 (-106.0); no detailed routing
+engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,clock tree,-30.7,-177.5,5.2,,,17025.1,105682,"setup -30.7 ps (TNS -0.18 ns; engine-15 -47.1 ps) at SS and hold +5.2 ps at FF on placement parasitics; the reset copies are off the list but copy 21 into the merge tree's gate (-7.5); worst: res_ready into dq_sent (-30.7) and dqr_valid into accepted (-24.0); head_kind into the L/D write gate (-22.3); registers 405.8-667.1 ps (mean 646.2), memories 606.9-627.9 ps, tile pins 405.8-417.1 ps"
+engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,global route,-187.6,-19812.0,-31.8,540,,,,"overflow 540: M3 329, M5 161, M6 28, M4 11, M2 6, M7 5; setup -187.6 ps (TNS -19.8 ns; engine-15 -179.3 ps and -9.3 ns) at SS and hold -31.8 ps (TNS -1.16 ns) at FF on global-route parasitics; worst: head data into write_ld_data at the north-west L/D memory (-187.6); dv_owed into khalf (-143.6); the P memory into tile 3's scalar register (-124.6); tile_row_value into tiles 6 and 7 (-106.0); no detailed routing"
 tile-11,tile,1737518 (tile RTL since; flow of 48aabd4),route,-181.1,-5032.7,13.7,0,0,8560.5,63397,detailed routing again from the clock stage's database with the settings' bound of 64 passes at 12 threads with jemalloc (peak 19.5 GB) beside the engine's runs: 13 passes in 5 h 8 min leaving 32293 9005 8026 879 254 87 55 25 25 13 3 3 and 0 markers; no antenna violations; extracted parasitics: setup -181.1 ps (TNS -5.03 ns) at SS and -26.9 ps at FF; hold +43.1 ps at SS and +13.7 ps at FF; insertion 218.6-294.3 ps (mean 246.9; skew 75.7); 226 slew misses over 320 ps (up to 516 ps); worst: own_q[52] driving 32 fF at 425 ps slew through the lane select into product_1 (-181.1); in_valid into the broadcast gate (-179.9) and valid[0] (-167.2); no ECO yet
 tile-11,tile,1737518 (flow of 48aabd4),sign-off (full),-181.1,-5013.0,9.0,0,0,8560.5,63397,first whole sign-off run of the tile to its verdict (62 minutes at -j 4 beside other runs): SIGNOFF FAIL only on the pending row tile:routing which matched nothing (routing clean; the row is removed); 22 checks pass among them drc lvs gatesim mutants power ir bench coverage equiv; open: slack (-181.1 ps SS; -79.8 TT; -22.0 FF); clocks (port-register skew 47.4 against 45.5 ps at SS; clock slew 98.7 against 60 ps at TT at select_row_half); electrical (226 slew pins at SS); runs/excerpts/tile_11_signoff.txt
