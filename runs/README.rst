@@ -32,3 +32,4 @@ The records below say what each run showed and what followed.
    engine_14
    tile_clock_study
    engine_17
+   engine_20

@@ -46,3 +46,6 @@ engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's cl
 engine-18,engine,d5145fd (flow of d5145fd); interim tile views from tile-11's clock stage,global route,-187.6,-19812.0,-31.8,540,,,,"overflow 540: M3 329, M5 161, M6 28, M4 11, M2 6, M7 5; setup -187.6 ps (TNS -19.8 ns; engine-15 -179.3 ps and -9.3 ns) at SS and hold -31.8 ps (TNS -1.16 ns) at FF on global-route parasitics; worst: head data into write_ld_data at the north-west L/D memory (-187.6); dv_owed into khalf (-143.6); the P memory into tile 3's scalar register (-124.6); tile_row_value into tiles 6 and 7 (-106.0); no detailed routing"
 tile-11,tile,1737518 (tile RTL since; flow of 48aabd4),route,-181.1,-5032.7,13.7,0,0,8560.5,63397,detailed routing again from the clock stage's database with the settings' bound of 64 passes at 12 threads with jemalloc (peak 19.5 GB) beside the engine's runs: 13 passes in 5 h 8 min leaving 32293 9005 8026 879 254 87 55 25 25 13 3 3 and 0 markers; no antenna violations; extracted parasitics: setup -181.1 ps (TNS -5.03 ns) at SS and -26.9 ps at FF; hold +43.1 ps at SS and +13.7 ps at FF; insertion 218.6-294.3 ps (mean 246.9; skew 75.7); 226 slew misses over 320 ps (up to 516 ps); worst: own_q[52] driving 32 fF at 425 ps slew through the lane select into product_1 (-181.1); in_valid into the broadcast gate (-179.9) and valid[0] (-167.2); no ECO yet
 tile-11,tile,1737518 (flow of 48aabd4),sign-off (full),-181.1,-5013.0,9.0,0,0,8560.5,63397,first whole sign-off run of the tile to its verdict (62 minutes at -j 4 beside other runs): SIGNOFF FAIL only on the pending row tile:routing which matched nothing (routing clean; the row is removed); 22 checks pass among them drc lvs gatesim mutants power ir bench coverage equiv; open: slack (-181.1 ps SS; -79.8 TT; -22.0 FF); clocks (port-register skew 47.4 against 45.5 ps at SS; clock slew 98.7 against 60 ps at TT at select_row_half); electrical (226 slew pins at SS); runs/excerpts/tile_11_signoff.txt
+engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,place,6.2,0.0,19.8,1766,,15195.9,92150,"L/D memory in the south band between columns 1 and 2 (R0, pins west); the place stage's global-route estimate -58.3 ps (TNS -1.02 ns; engine-18 -69.0 ps); runs/engine_20.rst"
+engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,clock tree,-37.5,-236.1,5.3,,,16966.6,104882,"registers up to 655.3 ps (mean 637.1), memories 599.6-621.5, tile pins 401.9-411.9 ps, on placement parasitics"
+engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,global route,-189.6,-8942.3,-32.4,382,,,,"TNS halved against engine-18 (-19.8 ns) and no L/D path among the twenty worst; the worst (P and dV memories into the spine, merge tree) lose 104 to 165 ps each to register-tree skew on these parasitics; hold TNS -2.81 ns at FF"
