@@ -33,3 +33,4 @@ The records below say what each run showed and what followed.
    tile_clock_study
    engine_17
    engine_20
+   engine_clock_study

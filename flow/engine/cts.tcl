@@ -105,7 +105,8 @@ proc nearest_trunk_tap {x} {
 }
 
 # Return the branch buffer's net at a trunk tap, made on first use
-# The trunk's buffers drive only the next one and the branch, so that the trunk stays at 36 ps a stage.
+# The trunk's buffers drive only the next one, the branch and a tile column's buffer, so that the trunk
+# stays at about 53 ps a stage.
 set branches {}
 proc trunk_branch {x} {
   global branches trunk_taps node_buffer centre_y dbu
@@ -116,12 +117,19 @@ proc trunk_branch {x} {
   return [dict get $branches $x]
 }
 
-# Hang each tile on the branch at the nearest trunk tap, ahead of the registers by its insertion delay
+# Hang the two tiles of each column on a buffer of their own on the spine, fed from the nearest trunk tap
+# On the branch, whose wire also runs to the node chains, the far column's tiles were 64 ps behind their
+# trunk tap, and 48 ps on a buffer of their own.
+set tile_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set iterm [$inst findITerm clk]
   lassign [sink_location $iterm] x y
-  move_loads [list $iterm] [trunk_branch [nearest_trunk_tap $x]]
+  if {![dict exists $tile_buffers $x]} {
+    dict set tile_buffers $x [clock_buffer_at [dict get $trunk_taps [nearest_trunk_tap $x]] $node_buffer \
+      [expr {$x / double($dbu)}] $centre_y clk_tile_[dict size $tile_buffers]]
+  }
+  move_loads [list $iterm] [dict get $tile_buffers $x]
 }
 
 # Hand each register to the node of its region, and each clock gate to the node of its registers' region

@@ -123,13 +123,20 @@ set max_wire_length 200
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set flow_dont_use_slvt {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R}
 
-# Clock trees: a BUFx24 trunk and spine branches, SLVT BUFx12 below, estimated at M6's resistance; the memories hang on the register trees
+# Clock trees: a BUFx24 trunk and spine branches, SLVT BUFx12 below, estimated at M4's resistance; the memories hang on the register trees
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_wire_layer M6
+# The clock stage estimates clock wires on M4. Global routing put run engine-20's clock wires on M4 and M5
+# (the trunk 60% M4, 26% M5, 10% M6), where the stage had estimated M6, whose resistance is 0.58 of M4's:
+# on global-route parasitics the registers came 79 ps later on average than the stage's figures, from
+# 50 ps at the west end of the trunk to 130 ps at its east end, and that gradient was skew at every path
+# across the die.
+set clock_wire_layer M4
 set clock_layers M4-M7
 set memory_clock_pin clk
-set clock_trunk_step 110
+# At this step a BUFx12f stage takes 53 ps at SS (0.37 ps/um), against 40 ps (0.39 ps/um) at 110 um, with
+# the wire estimated on M6 (a study of the tree alone on run engine-18's placement)
+set clock_trunk_step 150
 set clock_buffer_distance 100
 set clock_gate_span 100
 set clock_gate_cell ICGx2_ASAP7_75t_L
