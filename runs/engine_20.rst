@@ -74,3 +74,80 @@ is the next thing to fix: its insertion (about 640 ps) is already over the
 specification's 600 ps flat limit before the tile's own tree is added, and
 its spread grows after global routing. Hold at FF (-32.4 ps, TNS -2.81 ns)
 moved the same way. No detailed routing: timing is not near met.
+
+Where the clock's spread on global-route parasitics comes from
+--------------------------------------------------------------
+
+A scratch STA session on run engine-20's global-route database (clock
+arrivals at every register on placement parasitics with the stage's M6 clock
+estimate, then on global-route parasitics) found the registers 79 ps later
+on average on the routed wires (3 to 155 ps), rising from west to east: in
+100 um columns of the spine from 591 ps (mean, x 0 to 100 um) to 750 ps (x
+600 to 700 um), where placement parasitics had 629 to 639 ps in every
+column. The tile pins moved from 402.0-412.0 ps to 452.8-510.8 ps and the
+memories from 599.7-621.6 ps to 658.7-747.9 ps. The global route's guides
+put the clock trunk's wires 60% on M4, 26% on M5 and 10% on M6, the
+branches on M4 and M5 and the node chains on M2 to M5; the stage had
+estimated every clock wire on M6, whose resistance per um is 0.58 of M4's.
+The trunk is a chain from the west end, so the error grows with each stage.
+
+Run engine-21: the clock stage changed
+--------------------------------------
+
+Commit 478b393, from run engine-20's placed database (copied; its earlier
+stages not run again), 6 threads: the clock stage estimates clock wires on
+M4, runs the trunk at the 150 um step and hangs each tile column on a
+buffer of its own (``runs/engine_clock_study.rst``). The balancing reached
+sinks at 644.2 to 715.2 ps against its 693.0 ps target in four passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - engine-20
+     - engine-21
+   * - clock tree, placement parasitics: setup SS / hold FF
+     - -37.5 ps (TNS -0.24 ns) / +5.3 ps
+     - -26.8 ps (TNS -0.14 ns) / +4.7 ps
+   * - clock arrival after the tree: registers / memories / tile pins
+     - up to 655.3 (mean 637.1) / 599.6-621.5 / 401.9-411.9 ps
+     - up to 707.8 (mean 692.3) / 657.3-686.2 / 456.6-468.1 ps
+   * - the same on global-route parasitics (registers 3rd to 97th percentile)
+     - 675.2-771.6 (mean 717.0) / 658.7-747.9 / 452.8-510.8 ps
+     - 674.6-719.9 (mean 696.0) / 649.0-682.2 / 450.8-485.7 ps
+   * - global route: setup SS / hold FF
+     - -189.6 ps (TNS -8.94 ns) / -32.4 ps (TNS -2.81 ns)
+     - -147.8 ps (TNS -6.71 ns) / -11.4 ps (TNS -0.44 ns)
+   * - global route overflow
+     - 382
+     - 881 (M5 486, M3 325)
+   * - cells after the tree
+     - 104,882
+     - 106,213
+
+The estimate now meets the routed wires (mean 692.3 against 696.0 ps) and
+the registers' spread on global-route parasitics fell from about 96 ps to
+45 ps (3rd to 97th percentile), with hold at FF from -32.4 to -11.4 ps.
+The insertion rose instead: the stage balances to the latest sink, which it
+now sees as the routed wires will make it, so the top's registers sit at
+about 696 ps and the tile pins at about 463 ps, which with the tile's own
+tree (mean 246.9 ps, up to 294.3 ps) is about 710 to 760 ps at the tile
+flops, against the specification's 600 ps. The worst paths on global-route
+parasitics::
+
+    -147.8  u_sequencer/u_acc/dk_copy[0] -> g_preload[0].preload[25]
+    -119.9  u_sequencer/write_phase[0] -> u_dq_path/u_merge_tree/tree_enable_q
+    -101.7  u_sram_dv0/u_macro -> g_preload[0].preload[31]
+    -101.4  u_reset_clk/g_logic[21].logic_q -> merge tree gate copy u_cell_25
+
+Their launch clocks arrive at 668.0 to 712.3 ps and their capture clocks at
+541.9 to 598.6 ps: with the specification's 5% on-chip variation, the late
+launch and early capture of clock paths that part at the trunk cost about a
+tenth of the uncommon insertion, so at about 700 ps the derate alone takes
+some 60 ps of every path across the die. The insertion is what has to fall:
+the far column's tile pins would have to be clocked by about 306 to 353 ps
+to keep the tile flops under 600 ps, and the trunk reaches that column at
+about 340 ps at its best measured speed (0.37 ps/um). The tile's own tree
+(the plan's budget is 200 ps) and a faster top-level trunk both have to
+give; neither is done. The rise in overflow (881 against 382, most of it on
+M5 and M3) was not read.

@@ -49,3 +49,6 @@ tile-11,tile,1737518 (flow of 48aabd4),sign-off (full),-181.1,-5013.0,9.0,0,0,85
 engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,place,6.2,0.0,19.8,1766,,15195.9,92150,"L/D memory in the south band between columns 1 and 2 (R0, pins west); the place stage's global-route estimate -58.3 ps (TNS -1.02 ns; engine-18 -69.0 ps); runs/engine_20.rst"
 engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,clock tree,-37.5,-236.1,5.3,,,16966.6,104882,"registers up to 655.3 ps (mean 637.1), memories 599.6-621.5, tile pins 401.9-411.9 ps, on placement parasitics"
 engine-20,engine,d5145fd (floorplan of 3341a3b); routed tile-11 abstract and views,global route,-189.6,-8942.3,-32.4,382,,,,"TNS halved against engine-18 (-19.8 ns) and no L/D path among the twenty worst; the worst (P and dV memories into the spine, merge tree) lose 104 to 165 ps each to register-tree skew on these parasitics; hold TNS -2.81 ns at FF"
+engine-21,engine,d5145fd (flow of 478b393); routed tile-11 abstract and views,clock tree,-26.8,-139.8,4.7,,,17082.8,106213,"from engine-20's placement: clock wires estimated on M4, 150 um trunk step, a buffer for each tile column; registers up to 707.8 ps (mean 692.3), tile pins 456.6-468.1 ps"
+engine-21,engine,d5145fd (flow of 478b393); routed tile-11 abstract and views,global route,-147.8,-6705.9,-11.4,881,,,,"registers 674.6-719.9 ps (3rd to 97th percentile) on these parasitics against 675.2-771.6 in engine-20; the worst paths lose about 100 ps each to the derated clock paths at about 700 ps of insertion; runs/engine_20.rst"
+tile-12,tile,1737518 (flow of 48aabd4),ECO (stopped),,,,,,,63433 (36 added),"ECO on tile-11's routed database (8 threads): repair_design and setup repair on extracted parasitics changed 188 cells (36 added 152 resized 137 Vt swaps) and left -4.9 ps at SS on their estimates with no hold miss; 2699 nets routed again (2220 beside changed cells); router passes 26124 6371 and about 4983 markers (53 and 45 and 40 minutes: a new routing of the whole tile); in pass 2 DRT-1231 at u_result_delay/g_stage[6].upper[66] D (a cell the round did not change); the retry dropped 27 nets and started again from pass 0; stopped for time"

@@ -62,8 +62,12 @@ set stage_patterns {
   }
 }
 
-# Delay lines and buffers that carry operands beside the dot path
+# Delay lines and buffers that carry operands beside the dot path, and the select lookahead registers,
+# which take the operand selects from the ports a cycle before the issue (edge E - 1)
 set side_patterns {
+  lookahead {
+    {^select_(own|quad|half|seg|row_half)(\[|\$)}
+  }
   control {
     {^(valid|phase|accumulator|first|last)(\[|\$)}
   }

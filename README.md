@@ -20,24 +20,23 @@ of the table come from commit 97e789c (the RTL freeze) unless marked; the
 implementation figures come from the runs named. Runs engine-10 and tile-6
 are the frozen RTL; run engine-11 is the RTL of commit fde0dce and run
 engine-12 that of 8ba30d6. Run tile-11 is the first layout of the tile
-ports of commit 1737518 (placed and through its clock tree; its detailed
-routing ran again from its clock-tree database and is clean, see Open), and runs
-engine-14 and engine-15 the RTL of 4030066 on that tile, through global
-routing. Runs engine-17 and engine-18 are the RTL of d5145fd (a stage ahead
-of each reset copy): engine-18 through global routing with the flow's
-placement scripts, engine-17 stopped in its place stage with a move of the
-far write registers that is out of the flow again (`runs/engine_17.rst`).
-These engine runs read two interim inputs: the placed tile's abstract in
-the floorplan and tile views from its clock stage (`runs/engine_14.rst`).
-No level is signed off: the routed tile of run tile-6 has markers left from
-a bounded detailed routing, its GDS, views and a full sign-off verdict; the
-engine (run engine-10) is routed with one bounded pass of detailed routing
-and has its GDS, its views and sign-off verdicts on every check but routing
-and lvs, which did not end, and drc, which could not run (see Open). Each
-run's commit is in `runs/runs.csv`; this page's figures stand at the
-commit that last changed it. CI passed on a clean clone of 8045f76 (33.2
-minutes, beside the tile's routing); the commits after it change the
-records, `signoff/pending`, this page and a picture target of the tile.
+ports of commit 1737518: routed clean, finished from its routed database,
+with its views and the first whole tile sign-off run to a verdict (see the
+table and Open). Runs engine-14 and engine-15 are the RTL of 4030066 on
+that tile, and runs engine-17, engine-18, engine-20 and engine-21 the RTL
+of d5145fd (a stage ahead of each reset copy), each through global routing
+but engine-17. Engines 14 to 18 read two interim inputs, the placed tile's
+abstract in the floorplan and tile views from its clock stage
+(`runs/engine_14.rst`); run engine-20 is the first on the routed tile's
+abstract and views, and has the L/D memory in the south band between
+columns 1 and 2 (commit 3341a3b, `runs/engine_20.rst`). No level is signed
+off: the routed tile of run tile-11 has its GDS, views and a whole sign-off
+verdict with slack, clocks and electrical open; the engine (run engine-10,
+frozen RTL) is routed with one bounded pass of detailed routing and has its
+GDS, its views and sign-off verdicts on every check but routing and lvs,
+which did not end, and drc, which could not run (see Open). Each run's
+commit is in `runs/runs.csv`; this page's figures stand at the commit that
+last changed it. CI_LINE
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
@@ -66,8 +65,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views | runs engine-10 to engine-18 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`) |
-| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO | runs tile-6 and tile-11 |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps | runs engine-10 to engine-21 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run | runs tile-6 and tile-11 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
@@ -83,11 +82,11 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540 | runs engine-10 to engine-18; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881 | runs engine-10 to engine-21; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, LVS clean in sign-off, hold +13.7 ps at FF, its DRC not yet judged; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
-| Full sign-off, tile | SIGNOFF PASS | run tile-11: not ended at the landing (13 checks pass; slack and electrical open; lvs clean but for a stale pending row, now removed); run tile-6: SIGNOFF OPEN: 20 checks pass; routing, lvs, slack (-100.5 ps setup at SS), clocks and electrical fail, each on `signoff/pending`; gatesim, open in that run, passes since 97e789c (24 of 24 runs) | run tile-6, `signoff run signoff/tile.toml --record` at commit 112ce4f (`runs/excerpts/tile_6_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
@@ -175,10 +174,22 @@ are estimates.
   sets both. Run engine-17 moved the far write groups as a whole instead of
   to one point, and its place stage's first repair again did not end (115
   minutes, where engine-18's took about 55), so the move is out of the flow
-  (`runs/engine_17.rst`). The record there works through the L/D memory in
-  the south band's gap between columns 1 and 2, which changes the plan's
-  floorplan and has not run. These runs read interim
-  tile views (the placed tile's abstract, the clock stage's timing).
+  (`runs/engine_17.rst`). These runs read interim tile views (the placed
+  tile's abstract, the clock stage's timing). Run engine-20 has the L/D
+  memory in the south band between columns 1 and 2 (commit 3341a3b, with
+  its reading in the design review page) and the routed tile's abstract
+  and views: global-route TNS falls from -19.8 to -8.94 ns and no L/D path
+  is among the twenty worst, but WNS stays at -189.6 ps, because the clock
+  wires routed on M4 and M5 where the clock stage estimated M6, and the
+  registers came 50 ps (west) to 130 ps (east) later than the stage had
+  them. Run engine-21 (commit 478b393: the clock stage estimates on M4,
+  runs its trunk at a 150 um step and gives each tile column a buffer)
+  reads -26.8 ps after its tree and -147.8 ps (TNS -6.71 ns), hold
+  -11.4 ps, overflow 881 on global-route parasitics; its registers' spread
+  there fell from about 96 to 45 ps, and the worst paths now lose about a
+  tenth of the uncommon clock path to the 5% derate at about 700 ps of
+  insertion (`runs/engine_20.rst`). No detailed routing on these: timing
+  is not near met.
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
   still in its strips of the die when work stopped, and two LVS runs beside
@@ -193,7 +204,8 @@ are estimates.
 - The engine's layout of run engine-10 holds the tile's early abstract,
   which differs from the routed tile's LEF in its obstructions (macros
   check). The floorplan reads the routed tile's LEF since run engine-12,
-  which has not been routed.
+  and runs engine-20 and engine-21 hold run tile-11's; none of them has
+  been routed in detail.
 - Electrical and clocks (run engine-10): slew over 320 ps at 2,081 pins at
   SS (worst 919.5 ps), capacitance over its limit at 3 pins; clock slew up
   to 667.3 ps against 60 ps at TT (1,264 clock pins) and port-register skew
@@ -203,52 +215,49 @@ are estimates.
 - Flat insertion delay and skew (run engine-10 with tile-6): 898.6 ps and
   320.7 ps at SS against 600 and 100 ps. The tile flops alone spread
   89.8 ps inside the tile, so the flat limit needs the tile's tree tighter
-  as well as the top's; run engine-11's tree is tighter (top registers up
-  to 687.1 ps, memories 627.9 to 650.0 ps, tile pins 426.3 to 438.3 ps on
-  placement parasitics) but is not yet routed or measured flat.
-- The tile's routing of run tile-6 is not clean (51 markers, 6 LVS shorts),
-  and its sign-off fails slack, clocks and electrical. The ECO stage on the
-  routed tile (`make tile-eco`, now in the chain to `tile-final`) has not
-  finished a run: tile-7, tile-8 and tile-10 were stopped to give the
-  machine to the engine, and tile-9 stopped in the router's third pass with
-  DRT-1231 (a pin without an access point) at a cell it had not changed
-  (the stage now drops that cell's and its neighbours' wires and routes
-  again, at most three times, commit 460ab21, not yet run on a tile);
-  each of its router passes over the whole tile takes 35 to 40 minutes
-  (`runs/runs.csv`). Run tile-11, the first layout with the ports of commit
-  1737518, left its clock stage at -31.6 ps on global-route parasitics
-  (its repair margins raised to 70 ps setup and 25 ps hold, commit
-  ca66db5). Its detailed routing ran twice from that database: bounded
-  to ten passes beside the engine's runs, it was stopped after three
-  (32,293, 9,005 and 8,026 markers at 47 to 63 minutes a pass); run again
-  with the settings' bound of 64 passes, 12 threads and jemalloc (peak
-  19.5 GB), it routed clean in 13 passes and 5 hours 8 minutes (32,293,
-  9,005, 8,026, 879, 254, 87, 55, 25, 25, 13, 3, 3 and 0 markers; passes 9
-  and 12 took 50 and 11 minutes on windows around 25 and 3 markers): no
-  router markers, no antenna violations, global-route overflow 0. On
-  extracted parasitics it reads -181.1 ps setup at SS (TNS -5.03 ns) and
-  +13.7 ps hold at FF, 246.9 ps mean insertion and 75.7 ps skew, with 226
-  slew misses over 320 ps (up to 516 ps): the worst path starts at a
-  source register (`own_q[52]`) driving 32 fF at 425 ps of slew, a wire
-  that routing made longer than the clock stage's estimate (-31.6 ps
-  there), and the port inputs `in_valid` into the broadcast gate read
-  -179.9 ps. Those are the ECO round's repairs, which have not run on it.
-  `make tile-final TILE_FINAL_FROM=route` finished it (GDS 107.0 MB), and
-  `make tile-views` and `make tile-picture` ran on it (`doc/tile_final.png`,
-  cell density of the finished tile). A full `signoff run
-  signoff/tile.toml --record` was started on it and had not ended at the
-  landing; its finished checks: lock, design, placement, size, structure,
-  grid, bench, crossings, equiv, coverage, parasitics, corners and rtl
-  pass; slack is open (-181.1 ps setup at SS, the same as the flow's) and
-  electrical open (226 slew misses at SS); lvs passed every item of the
-  layout and failed only because the pending row for run tile-6's six
-  shorts matched nothing, and that row is removed.
-- The tile's stage-slack table spreads 153.2 ps against 90 ps over stages
-  1 to 13 (run tile-6: stage 13 at +77.0 ps, stage 1, the dot path's
-  `product_1` and `quad_maximum_1`, at -76.1 ps), and stage 0, the selects
-  from the ports, fails by 100.5 ps. Commit 1737518 moves the select decode
-  behind edge flops (estimated +200 ps for stage 0); stage 1 has no fix yet.
-  The tile has not been laid out with that RTL.
+  as well as the top's. On run engine-21's global-route parasitics the
+  top's registers sit at about 696 ps and the tile pins at 450.8 to
+  485.7 ps, so with run tile-11's tree (mean 246.9 ps, up to 294.3 ps) the
+  tile flops come at about 700 to 780 ps; not measured flat. A study of the
+  tree alone (`runs/engine_clock_study.rst`) found no top-level structure
+  that meets 600 ps with the tile's tree as it is: the trunk reaches the
+  far column at about 340 ps at its best (0.37 ps/um), and the latest tile
+  flop is within 600 ps only if that column's pins are clocked by about
+  306 to 353 ps. The tile's tree (the plan's budget is 200 ps; trials
+  reach 215.5 ps mean with ICGx2 gates and a BUFx16f tree,
+  `runs/tile_clock_study.rst`) and a faster trunk both have to give.
+- The tile's timing, clocks and slew (run tile-11, routed clean in 13
+  passes and 5 hours 8 minutes from its clock stage with the settings'
+  bound of 64 passes, 12 threads and jemalloc, peak 19.5 GB): its whole
+  sign-off run reads -181.1 ps setup at SS (108 endpoints, TNS -5.01 ns;
+  -79.8 ps at TT and -22.0 ps at FF, the port input `in_valid` into the
+  broadcast gate), hold +9.0 ps, port-register skew 47.4 ps against
+  45.5 ps and clock slew 98.7 ps against 60 ps at TT (both at
+  `select_row_half`), and 226 slew misses over 320 ps at SS (up to
+  516.4 ps in the column buffer). The worst path starts at a source
+  register (`own_q[52]`) driving 32 fF at 425 ps of slew, a wire that
+  routing made longer than the clock stage's estimate (-31.6 ps there).
+  The ECO round on its routed database (`make tile-eco`, run tile-12)
+  ran this time: repair_design and setup repair on the extracted
+  parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
+  and left -4.9 ps at SS on their estimates, with no hold miss; with the
+  wires of the changed cells' neighbours dropped too, 2,699 nets were
+  routed again. The router takes that as a whole new routing of the tile:
+  its passes left 26,124, 6,371 and about 4,983 markers at 53, 45 and 40
+  minutes; in pass 2 it stopped with DRT-1231 at a flop's pin that the
+  round had not changed, and the stage's retry, after dropping 27 nets
+  there, began again from pass 0. The run was stopped for time. An ECO
+  round that costs a whole routing (about five hours) is the open point;
+  runs tile-7 to tile-10 of the same stage on run tile-6 were stopped or
+  failed (`runs/runs.csv`).
+- The tile's stage-slack table (`make stage-slack-tile`, on run tile-11
+  routed, extracted, before any ECO) spreads 285.5 ps against 90 ps over
+  stages 1 to 13: stage 1, the dot path's `product_1`, at -181.1 ps (the
+  routed `own_q[52]` wire above) and stage 8 at +104.4 ps. Stage 0, the
+  selects from the ports, reads +30.1 ps with the select lookahead of
+  commit 1737518 (-100.5 ps in run tile-6); the table now lists those
+  lookahead registers as a side group, since they take the selects a cycle
+  before the issue (`runs/excerpts/tile_11_stages.txt`).
 - The top's cell count against the size bar (70,860 in sign-off's count at
   97e789c, against 60,000; engine-11's synthesis has 77,403 cells with
   buffers).
