@@ -15,7 +15,7 @@ are those of run engine-4 with a tile of 137.32 x 91.53 um.
 .. figure:: engine_placed.png
    :width: 100%
 
-   The placed engine of run engine-15: tiles and memories as hatched outlines, with the
+   The placed engine of run engine-20 (the L/D memory in the south band between columns 1 and 2): tiles and memories as hatched outlines, with the
    density of the standard cells from dark (empty) to red (full).
 
 Outline

@@ -9,7 +9,7 @@ identical tiles (`fab_tile`, 16 BF16 lanes each) under a top level
 (`fab_engine`) with 25 SRAM macros, an ordered dQ merge and an AHB-Lite
 register block.
 
-![Engine after placement, run engine-15 (`make engine-picture`): cell density over the tiles (large
+![Engine after placement, run engine-20 (`make engine-picture`): cell density over the tiles (large
 blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
 ## Status
