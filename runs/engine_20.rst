@@ -151,3 +151,47 @@ about 340 ps at its best measured speed (0.37 ps/um). The tile's own tree
 (the plan's budget is 200 ps) and a faster top-level trunk both have to
 give; neither is done. The rise in overflow (881 against 382, most of it on
 M5 and M3) was not read.
+
+Run engine-22: the clock wires on M5 to M7
+------------------------------------------
+
+Run engine-21's settings with the clock nets' routing layers set to M5 to
+M7 (from M4 to M7) and the clock stage's estimate on M6 again, from run
+engine-20's placed database, 8 threads; committed after the run as the
+flow's setting. Global routing then has only M6 for horizontal clock
+wires, the layer of the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - engine-21 (M4 to M7, estimate M4)
+     - engine-22 (M5 to M7, estimate M6)
+   * - clock tree, placement parasitics: setup SS / hold FF
+     - -26.8 ps (TNS -0.14 ns) / +4.7 ps
+     - -54.8 ps (TNS -1.43 ns) / +2.5 ps
+   * - clock arrival after the tree: registers (mean) / memories / tile pins
+     - 692.3 / 657.3-686.2 / 456.6-468.1 ps
+     - 579.8 / 544.1-563.1 / 338.5-370.0 ps
+   * - the same on global-route parasitics (registers 3rd to 97th percentile)
+     - 674.6-719.9 (mean 696.0) / 649.0-682.2 / 450.8-485.7 ps
+     - 600.4-646.2 (mean 618.0) / 564.1-620.2 / 367.6-408.8 ps
+   * - global route: setup SS / hold FF (hold SS)
+     - -147.8 ps (TNS -6.71 ns) / -11.4 ps (+2.1 ps)
+     - -148.6 ps (TNS -8.69 ns) / -19.9 ps (-15.3 ps)
+   * - global route overflow
+     - 881
+     - 938 (M5 331, M6 186, M7 165, M3 164)
+
+The top's registers come about 78 ps earlier on the routed wires, with the
+same spread, and the estimate misses them by 38 ps (mean 580.0 against
+618.0 ps) where run engine-20's missed by 79 ps. With run tile-11's tree the
+tile flops would come at about 587 to 703 ps (pins plus 218.6 to 294.3 ps),
+still over 600 ps at the far column. Setup WNS is the same; TNS rose by
+2 ns and hold by 8.5 ps at FF. The worst path is now the merge tree's
+reset copy ``g_logic[21]`` into its clock-gate copies (-148.6 ps; the gate
+clock at 480.1 ps against 614.4 ps at the copy), then ``dk_copy`` into the
+accumulator's preload registers (-119.5 ps). The setting is kept for the
+insertion, which is a limit of the specification, while TNS is left to
+repair. Detailed routing has not run with clock wires held to M5 and up,
+which puts a via stack from M1 under every clock pin; that is untested.

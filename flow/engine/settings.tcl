@@ -123,16 +123,18 @@ set max_wire_length 200
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set flow_dont_use_slvt {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R}
 
-# Clock trees: a BUFx24 trunk and spine branches, SLVT BUFx12 below, estimated at M4's resistance; the memories hang on the register trees
+# Clock trees: a BUFx24 trunk and spine branches, SLVT BUFx12 below, routed on M5 to M7 and estimated at M6's resistance; the memories hang on the register trees
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-# The clock stage estimates clock wires on M4. Global routing put run engine-20's clock wires on M4 and M5
-# (the trunk 60% M4, 26% M5, 10% M6), where the stage had estimated M6, whose resistance is 0.58 of M4's:
-# on global-route parasitics the registers came 79 ps later on average than the stage's figures, from
-# 50 ps at the west end of the trunk to 130 ps at its east end, and that gradient was skew at every path
-# across the die.
-set clock_wire_layer M4
-set clock_layers M4-M7
+# Clock wires route on M5 to M7 and the clock stage estimates them on M6. With M4 to M7 allowed, global
+# routing put run engine-20's clock wires on M4 and M5 (the trunk 60% M4, 26% M5, 10% M6) where the stage
+# had estimated M6, whose resistance is 0.58 of M4's: the registers came 79 ps later on average than the
+# stage's figures, 50 ps at the trunk's west end to 130 ps at its east end. Estimated on M4 (run engine-21)
+# the stage matched global routing (mean 692.3 against 696.0 ps) but balanced the whole tree to the slow
+# wires; on M5 to M7 (run engine-22) the registers sit at 618.0 ps (mean) and the tile pins at 367.6 to
+# 408.8 ps on global-route parasitics, about 78 ps earlier, with the same spread.
+set clock_wire_layer M6
+set clock_layers M5-M7
 set memory_clock_pin clk
 # At this step a BUFx12f stage takes 53 ps at SS (0.37 ps/um), against 40 ps (0.39 ps/um) at 110 um, with
 # the wire estimated on M6 (a study of the tree alone on run engine-18's placement)

@@ -65,7 +65,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps | runs engine-10 to engine-21 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps | runs engine-10 to engine-22 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run | runs tile-6 and tile-11 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
@@ -82,7 +82,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881 | runs engine-10 to engine-21; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938 | runs engine-10 to engine-22; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
 | Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
@@ -188,8 +188,13 @@ are estimates.
   -11.4 ps, overflow 881 on global-route parasitics; its registers' spread
   there fell from about 96 to 45 ps, and the worst paths now lose about a
   tenth of the uncommon clock path to the 5% derate at about 700 ps of
-  insertion (`runs/engine_20.rst`). No detailed routing on these: timing
-  is not near met.
+  insertion. Run engine-22 holds the clock wires to M5 to M7 with the
+  estimate on M6 (the flow's setting since): on global-route parasitics
+  its registers sit at 618.0 ps (mean) and its tile pins at 367.6 to
+  408.8 ps, about 78 ps earlier than engine-21's with the same spread, for
+  the same WNS (-148.6 ps), TNS -8.69 ns, hold -19.9 ps at FF and overflow
+  938 (`runs/engine_20.rst`). No detailed routing on these: timing is not
+  near met.
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
   still in its strips of the die when work stopped, and two LVS runs beside
@@ -215,10 +220,11 @@ are estimates.
 - Flat insertion delay and skew (run engine-10 with tile-6): 898.6 ps and
   320.7 ps at SS against 600 and 100 ps. The tile flops alone spread
   89.8 ps inside the tile, so the flat limit needs the tile's tree tighter
-  as well as the top's. On run engine-21's global-route parasitics the
-  top's registers sit at about 696 ps and the tile pins at 450.8 to
-  485.7 ps, so with run tile-11's tree (mean 246.9 ps, up to 294.3 ps) the
-  tile flops come at about 700 to 780 ps; not measured flat. A study of the
+  as well as the top's. On run engine-22's global-route parasitics the
+  top's registers sit at 600.4 to 646.2 ps (3rd to 97th percentile) and
+  the tile pins at 367.6 to 408.8 ps, so with run tile-11's tree (218.6
+  to 294.3 ps) the tile flops come at about 587 to 703 ps; not measured
+  flat. A study of the
   tree alone (`runs/engine_clock_study.rst`) found no top-level structure
   that meets 600 ps with the tile's tree as it is: the trunk reaches the
   far column at about 340 ps at its best (0.37 ps/um), and the latest tile
