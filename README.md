@@ -36,7 +36,8 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI_LINE
+last changed it. CI passed on a clean clone of 007631d (32.3 minutes);
+later commits change only records, `signoff/pending` and this page.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
