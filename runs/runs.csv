@@ -54,3 +54,4 @@ engine-21,engine,d5145fd (flow of 478b393); routed tile-11 abstract and views,gl
 tile-12,tile,1737518 (flow of 48aabd4),ECO (stopped),,,,,,,63433 (36 added),"ECO on tile-11's routed database (8 threads): repair_design and setup repair on extracted parasitics changed 188 cells (36 added 152 resized 137 Vt swaps) and left -4.9 ps at SS on their estimates with no hold miss; 2699 nets routed again (2220 beside changed cells); router passes 26124 6371 and about 4983 markers (53 and 45 and 40 minutes: a new routing of the whole tile); in pass 2 DRT-1231 at u_result_delay/g_stage[6].upper[66] D (a cell the round did not change); the retry dropped 27 nets and started again from pass 0; stopped for time"
 engine-22,engine,d5145fd (flow of 478b393 with clock layers M5-M7 and the M6 estimate; committed after the run),clock tree,-54.8,-1430.4,2.5,,,17103.0,107240,"from engine-20's placement; registers mean 579.8 ps, memories 544.1-563.1, tile pins 338.5-370.0 ps on placement parasitics"
 engine-22,engine,d5145fd (flow of 478b393 with clock layers M5-M7 and the M6 estimate; committed after the run),global route,-148.6,-8688.7,-19.9,938,,,,"registers 600.4-646.2 ps (mean 618.0) and tile pins 367.6-408.8 ps on these parasitics: about 78 ps earlier than engine-21 with the same spread; worst the merge tree's reset copy into its gate copies; runs/engine_20.rst"
+tile-13,tile,1737518 (flow of the commit after 2eb89c3),clock tree,-14.7,-670.6,17.1,,,8648.4,63382,"ICGx2 gates and a BUFx16f tree from tile-11's placement: insertion 228.6 ps mean and 56.4 ps skew at the stage's end (tile-11 257.2 and 55.7); global-route parasitics -48.4 ps before and -14.7 ps after repair (tile-11 -82.2 and -31.6); not routed; runs/tile_clock_study.rst"

@@ -96,3 +96,36 @@ tried: buffer distances, clustering exponents and ratios, leaf buffers
 smaller than the trunk's, removing the builder's overshooting delay
 buffers in a scripted step after the tree, and gate cloning as the engine
 does it.
+
+Run tile-13: the clock stage with ICGx2 gates and a BUFx16f tree
+-----------------------------------------------------------------
+
+The flow's clock stage with the change above (commit after 2eb89c3), from
+run tile-11's placed database (copied; its earlier stages not run again),
+6 threads beside other runs, 95 minutes. Slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-11 (BUFx12, ICGx1)
+     - tile-13 (BUFx16f, ICGx2)
+   * - tree alone, placement parasitics: insertion min / max / mean, skew
+     - 212.6 / 277.1 / 242.9 ps, 64.5 ps (trial of the same tree)
+     - 190.7 / 239.7 / 215.5 ps, 49.0 ps
+   * - end of the stage: insertion mean and skew
+     - 257.2 ps, 55.7 ps
+     - 228.6 ps, 56.4 ps
+   * - global-route parasitics before repair: setup SS / hold FF
+     - -82.2 ps / (not kept)
+     - -48.4 ps (TNS -5.92 ns) / -2.7 ps
+   * - global-route parasitics after repair: setup SS / hold FF
+     - -31.6 ps (TNS -1.07 ns) / +16.7 ps
+     - -14.7 ps (TNS -0.67 ns) / +17.1 ps
+   * - cells, SLVT share
+     - 63,397, 18.1%
+     - 63,382, 17.9%
+
+The mean insertion falls by 28.6 ps at the end of the stage; the plan's
+200 ps budget is still missed. The database (``6_1_cts.odb`` of run tile-13)
+is the start for the tile's next routing, which has not run.

@@ -1,7 +1,9 @@
 # Tile clock tree, routing and finishing settings
 
-# Clock tree: SLVT BUFx12 on upper layers, estimated at M5's resistance
-set clock_buffer BUFx12_ASAP7_75t_SL
+# Clock tree: SLVT BUFx16f on upper layers, estimated at M5's resistance
+# Every register sits six to eleven buffers below the port, at 21 to 33 ps each at SS for BUFx12.
+set clock_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_layers M4-M6
 

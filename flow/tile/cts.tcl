@@ -14,6 +14,16 @@ set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 # Estimate clock wires on M5, which has under half the platform's default resistance
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Size the clock gates
+# An ICGx1 took 9 to 13 ps more than an ICGx2 ahead of its subtree, and its 71 ps setup set the
+# worst gating check of the tile.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Build the tree of clk
 unset_dont_use [get_lib_cells $clock_buffer]
 repair_clock_inverters

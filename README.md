@@ -37,7 +37,9 @@ GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
 last changed it. CI passed on a clean clone of 007631d (32.3 minutes);
-later commits change only records, `signoff/pending` and this page.
+later commits change records, `signoff/pending`, this page and the
+tile's clock-stage settings (ICGx2 gates, BUFx16f tree), which CI does not
+run.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
@@ -81,7 +83,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | SLVT share | at most 28% | tile 19.3%; engine 20.1% routed (engine-11 21.2% after its tree) | runs tile-6, engine-10 and engine-11 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
-| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`) | runs tile-6 and tile-11 |
+| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), not routed | runs tile-6, tile-11 and tile-13 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938 | runs engine-10 to engine-22; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
@@ -244,6 +246,11 @@ are estimates.
   516.4 ps in the column buffer). The worst path starts at a source
   register (`own_q[52]`) driving 32 fF at 425 ps of slew, a wire that
   routing made longer than the clock stage's estimate (-31.6 ps there).
+  Run tile-13 takes the tile's clock stage again with ICGx2 gates and a
+  BUFx16f tree (`runs/tile_clock_study.rst`): -14.7 ps setup on
+  global-route parasitics after repair (tile-11 -31.6 ps) and 228.6 ps
+  mean insertion; its routing has not run, so `make` now rebuilds the
+  tile from its clock stage.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
