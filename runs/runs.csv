@@ -55,3 +55,6 @@ tile-12,tile,1737518 (flow of 48aabd4),ECO (stopped),,,,,,,63433 (36 added),"ECO
 engine-22,engine,d5145fd (flow of 478b393 with clock layers M5-M7 and the M6 estimate; committed after the run),clock tree,-54.8,-1430.4,2.5,,,17103.0,107240,"from engine-20's placement; registers mean 579.8 ps, memories 544.1-563.1, tile pins 338.5-370.0 ps on placement parasitics"
 engine-22,engine,d5145fd (flow of 478b393 with clock layers M5-M7 and the M6 estimate; committed after the run),global route,-148.6,-8688.7,-19.9,938,,,,"registers 600.4-646.2 ps (mean 618.0) and tile pins 367.6-408.8 ps on these parasitics: about 78 ps earlier than engine-21 with the same spread; worst the merge tree's reset copy into its gate copies; runs/engine_20.rst"
 tile-13,tile,1737518 (flow of the commit after 2eb89c3),clock tree,-14.7,-670.6,17.1,,,8648.4,63382,"ICGx2 gates and a BUFx16f tree from tile-11's placement: insertion 228.6 ps mean and 56.4 ps skew at the stage's end (tile-11 257.2 and 55.7); global-route parasitics -48.4 ps before and -14.7 ps after repair (tile-11 -82.2 and -31.6); not routed; runs/tile_clock_study.rst"
+tile-13,tile,1737518 (flow of 024e7e2),global route (routing stage),-52.0,-537.8,16.5,0,,,,"fresh global route of the routing stage, 12 threads; hold at FF"
+tile-13,tile,1737518 (flow of 024e7e2),route,-79.8,-2115.0,13.3,0,0,8648.4,63382,"routed clean in eight passes (31929 9164 7857 ... 0 markers), no antenna violations; FF setup +129.3 ps; insertion 219.6 ps mean, 58.4 ps skew (tile-11 246.9 and 75.7); worst u_column_buffer entry into u_dot/quad_maximum_1[8]; 217 slew misses in the stage's report; final from the routed database: 64899 cells with 134973 fillers, GDS 106.8 MB; runs/tile_clock_study.rst"
+tile-14,tile,1737518 (trial of the clock stage; not committed),clock tree,-65.9,-2114.1,2.6,,,8613.7,62979,"hold repair to the 25 ps routing margin before the global route (3 threads): global route -89.0 ps before and +17.0 ps after repair, -65.9 ps on a second global route after the last legalization (wires +3%); worse than tile-13's -52.0 ps, not kept; runs/tile_clock_study.rst"

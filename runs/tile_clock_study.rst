@@ -127,5 +127,74 @@ run tile-11's placed database (copied; its earlier stages not run again),
      - 63,382, 17.9%
 
 The mean insertion falls by 28.6 ps at the end of the stage; the plan's
-200 ps budget is still missed. The database (``6_1_cts.odb`` of run tile-13)
-is the start for the tile's next routing, which has not run.
+200 ps budget is still missed.
+
+Run tile-13 routed
+~~~~~~~~~~~~~~~~~~
+
+The routing stage from that clock stage (``make tile-route``, 12 threads,
+commit 024e7e2's flow), then ``tile-final`` from the routed database
+(``TILE_FINAL_FROM=route``, no ECO), the views and the picture. Eight
+router passes; passes 0 to 2 left 31,929, 9,164 and 7,857 markers and the
+last none. Slow corner unless named, extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-11
+     - tile-13
+   * - routing stage's global route: setup SS
+     - -143.8 ps (TNS -2.25 ns)
+     - -52.0 ps (TNS -0.54 ns)
+   * - routed: setup SS / FF
+     - -181.1 ps (TNS -5.03 ns) / -26.9 ps
+     - -79.8 ps (TNS -2.12 ns) / +129.3 ps
+   * - routed: hold SS / FF
+     - +43.1 ps / +13.7 ps
+     - +35.7 ps / +13.3 ps
+   * - routed: insertion min / max / mean, skew
+     - 218.6 / 294.3 / 246.9 ps, 75.7 ps
+     - 194.6 / 253.0 / 219.6 ps, 58.4 ps
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+   * - slew misses over 320 ps (the stage's report)
+     - 226
+     - 217 (worst 481.4 ps at a column-buffer gate's ENA)
+
+The worst setup path runs from a column-buffer entry into
+``u_dot/quad_maximum_1[8]``. The finished tile has 64,899 cells and
+134,973 filler cells (GDS 106.8 MB).
+
+Where the clock stage's estimate goes: the repair on global-route
+parasitics ends with a hold repair to a 25 ps margin at both corners, which
+added about 5,300 hold buffers (6.7% of the area, nearly all at scan links'
+SI pins, where clock-to-QN is 29 ps against 5.5 ps of hold and 8 ps of
+uncertainty). Legalizing them moved cells by 29,017 um in all and
+lengthened the wires by 11% (10% in tile-11), after the last setup repair.
+The routing stage's fresh global route then read 37.3 ps worse than the
+repaired estimate in tile-13 (-14.7 to -52.0 ps) and 112.2 ps in tile-11
+(-31.6 to -143.8 ps); detailed routing and extraction cost another
+27.8 ps (tile-13) and 37.3 ps (tile-11).
+
+Run tile-14: the hold repair to the routing margin ahead of the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial of the clock stage (3 threads, from the same placed database) in
+which the hold repair after the tree already used the 25 ps margin, so that
+the hold buffers were legalized before the global route and its repair saw
+them, and a second global route after the last legalization reported what
+that legalization cost.
+
+- Legalizing after the first hold repair moved cells by 23,982 um and
+  lengthened the wires by 9%; the global route then read -89.0 ps (TNS
+  -68.8 ns) before repair, and +17.0 ps after it.
+- The last legalization moved cells by 8,392 um (wires +3%), and the
+  second global route read -65.9 ps (TNS -2.11 ns), hold +2.6 ps at FF.
+- Against tile-13's fresh global route in its routing stage (-52.0 ps), the
+  order is 13.9 ps worse and leaves less hold, so it was not kept: the
+  flow's clock stage is unchanged. The hold buffers themselves have to
+  cost less placement: a delay cell in each scan link when the chains are
+  stitched, before detailed placement, is the next thing to try; it was
+  not tried here.

@@ -69,7 +69,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
 | Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps | runs engine-10 to engine-22 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
-| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run | runs tile-6 and tile-11 |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run had not finished when this page was written | runs tile-6, tile-11 and tile-13 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
@@ -83,7 +83,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | SLVT share | at most 28% | tile 19.3%; engine 20.1% routed (engine-11 21.2% after its tree) | runs tile-6, engine-10 and engine-11 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
-| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), not routed | runs tile-6, tile-11 and tile-13 |
+| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted | runs tile-6, tile-11 and tile-13 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938 | runs engine-10 to engine-22; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
@@ -249,8 +249,15 @@ are estimates.
   Run tile-13 takes the tile's clock stage again with ICGx2 gates and a
   BUFx16f tree (`runs/tile_clock_study.rst`): -14.7 ps setup on
   global-route parasitics after repair (tile-11 -31.6 ps) and 228.6 ps
-  mean insertion; its routing has not run, so `make` now rebuilds the
-  tile from its clock stage.
+  mean insertion. Routed clean (no ECO), it reads -79.8 ps at SS (TNS
+  -2.12 ns), +129.3 ps at FF and hold +13.3 ps at FF in the flow, with
+  219.6 ps mean insertion and 58.4 ps skew; its whole sign-off run had
+  not finished when this page was written. Legalizing about 5,300 hold
+  buffers (the scan links' SI pins) after the clock stage's last setup
+  repair costs 37 ps (tile-13) to 112 ps (tile-11) between that repair
+  and the routing stage's global route; repairing hold to that margin
+  before the global route instead (trial run tile-14) was 13.9 ps worse
+  and was not kept.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
