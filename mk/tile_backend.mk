@@ -1,6 +1,6 @@
 # Tile clock tree, routing and finishing
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-picture
+.PHONY: tile-cts tile-route-global tile-route tile-eco tile-final tile-picture
 
 # Detailed routing passes; empty for the settings' bound
 TILE_ROUTE_END_ITER ?=
@@ -20,6 +20,16 @@ tile-route: tile-cts
 	  --out "$(TILE)/6_2_route.odb" -- \
 	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) ROUTE_END_ITER=$(TILE_ROUTE_END_ITER) $(OPENROAD) flow/tile/route.tcl
 	@cat $(TILE)/reports/6_2_route.txt $(TILE)/reports/6_2_route_corners.txt
+
+# The routing stage through its global route only, writing that route's timing and overflow: a
+# clock stage's figure to judge before detailed routing
+tile-route-global: tile-cts
+	@$(STAGE) tile-route-global $(TILE)/logs/6_2_global_route.log \
+	  --in "$(TILE)/6_1_cts.odb flow/tile/route.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
+	  --out "$(TILE)/reports/6_2_global_route_corners.txt" -- \
+	  $(TILE_ENV) ROUTE_GLOBAL_ONLY=1 $(OPENROAD) flow/tile/route.tcl
+	@grep -h Total $(TILE)/reports/6_2_route_global.log | tail -n 1
+	@cat $(TILE)/reports/6_2_global_route_corners.txt
 
 # Clock, electrical and timing repairs on the routed database, routed again to no markers
 tile-eco: tile-route

@@ -103,6 +103,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Stitch each chain from scan_in to scan_out
 set report [open $report_dir/5_2_scan_chains.txt w]
+set delay_master NULL
+set delay_cells 0
+if {$scan_link_delay ne ""} {
+  set delay_master [$db findMaster $scan_link_delay]
+  if {$delay_master eq "NULL"} {
+    stage_error "no scan link delay cell $scan_link_delay"
+  }
+}
 set released {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [lindex $chains $chain]
@@ -114,9 +122,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set wire 0.0
   set last_box ""
+  set index 0
   foreach inst $ordered {
     [$inst findITerm SI] disconnect
+    if {$delay_master ne "NULL" && $index > 0} {
+      # The link's delay cell, at the capturing flop
+      set delay [odb::dbInst_create $block $delay_master scan_delay_${chain}_$index]
+      lassign [$inst getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $previous
+      set previous [odb::dbNet_create $block scan_delay_${chain}_${index}_out]
+      [$delay findITerm Y] connect $previous
+      incr delay_cells
+    }
     [$inst findITerm SI] connect $previous
+    incr index
     set output [$inst findITerm QN]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
@@ -159,6 +180,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 puts [exec cat $report_dir/5_2_scan_chains.txt]
+if {$delay_master ne "NULL"} {
+  puts [format "scan link delay cells: %d %s" $delay_cells $scan_link_delay]
+}
 
 # Remove ties and nets that now drive nothing
 foreach net [lsort -unique $released] {

@@ -31,6 +31,12 @@ if {$overflow eq ""} {
 estimate_parasitics -global_routing
 report_corners global_route 6_2_global_route "global route parasitics"
 
+# ROUTE_GLOBAL_ONLY stops here, to judge a clock stage by the routing stage's own global route
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  report_insertion global_route $report_dir/6_2_global_route_clock.txt slow
+  exit
+}
+
 # Repair antennas by the technology LEF's rules
 repair_antennas -iterations 5
 check_legal route

@@ -71,6 +71,9 @@ set scan_chain_limit 2000
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {*sync*}
 set scan_column_width 4.0
+# Delay cell in each scan link between two flops, placed at the capturing flop ("" for none). The clock
+# stage's last hold repair otherwise adds its buffers there after the last setup repair.
+set scan_link_delay ""
 
 # Placement and repair, in LVT and then with SLVT
 set place_density 0.70
