@@ -195,3 +195,38 @@ accumulator's preload registers (-119.5 ps). The setting is kept for the
 insertion, which is a limit of the specification, while TNS is left to
 repair. Detailed routing has not run with clock wires held to M5 and up,
 which puts a via stack from M1 under every clock pin; that is untested.
+
+Run engine-23: the engine again from synthesis
+----------------------------------------------
+
+The machine was replaced with its build folder, so the engine was run
+again from synthesis (commit 6b337a2, 4 threads) on the tile's early views
+from its placed database (which reads as tile-11's did). The floorplan took
+that early abstract (``ENGINE_FLOORPLAN_LEF=build/tile/early/fab_tile.lef``)
+since no routed tile exists, and the clock tree and global route took the
+interim views of run tile-16's clock stage (``ENGINE_TILE_VIEWS_FROM=cts``).
+Placement repeats run engine-20's figures: 92,150 cells, 15,195.9 um2,
+setup +6.2 ps with ideal clocks.
+
+- Clock tree, placement parasitics: setup -54.8 ps (TNS -1.38 ns), hold
+  +2.4 ps at FF, as run engine-22; registers 367.9 to 644.8 ps (mean
+  579.9), memories 544.1 to 563.2 ps, tile pins 367.9 to 381.6 ps.
+- Global route: overflow 1,141 (M5 492, M6 248, M3 168, M7 164; run
+  engine-22 938); setup -215.6 ps (TNS -9.99 ns) at SS and -33.1 ps at FF;
+  hold -18.8 ps (TNS -0.14 ns) at FF.
+
+The worst path is the P memory's read data into the scalar register of
+tile 2 (``u_sequencer/u_pds/g_scalar[2]``): 240 ps from the macro's clock
+to its output and seven wire buffers, one of them 302.8 ps, across the
+die. The next is inside one of the merge tree's adders
+(``g_lane[1].g_quad[1].u_add``, -158.8 ps), where six wire buffers of 64 to
+133 ps each carry one net; then ``dk_copy`` into the accumulator's preload
+registers (-104.4 ps), the dV memory's read (-98.4 ps), the port's head
+register into the L/D write gate (-94.1 ps) and the merge tree's reset
+copy into its gate copies (-92.0 ps, -148.6 ps in engine-22). Wire buffers
+of 100 ps and more on nets that the estimate gave a fraction of that point
+to detours around the overflow on the clock layers M5 to M7; the overflow
+was not read further. Against engine-22 this run differs in its tile
+abstract (early rather than routed tile-11) and tile timing views (a clock
+stage's rather than a routed tile's), so the two are not a like-for-like
+comparison. No detailed routing.

@@ -58,3 +58,11 @@ tile-13,tile,1737518 (flow of the commit after 2eb89c3),clock tree,-14.7,-670.6,
 tile-13,tile,1737518 (flow of 024e7e2),global route (routing stage),-52.0,-537.8,16.5,0,,,,"fresh global route of the routing stage, 12 threads; hold at FF"
 tile-13,tile,1737518 (flow of 024e7e2),route,-79.8,-2115.0,13.3,0,0,8648.4,63382,"routed clean in eight passes (31929 9164 7857 ... 0 markers), no antenna violations; FF setup +129.3 ps; insertion 219.6 ps mean, 58.4 ps skew (tile-11 246.9 and 75.7); worst u_column_buffer entry into u_dot/quad_maximum_1[8]; 217 slew misses in the stage's report; final from the routed database: 64899 cells with 134973 fillers, GDS 106.8 MB; runs/tile_clock_study.rst"
 tile-14,tile,1737518 (trial of the clock stage; not committed),clock tree,-65.9,-2114.1,2.6,,,8613.7,62979,"hold repair to the 25 ps routing margin before the global route (3 threads): global route -89.0 ps before and +17.0 ps after repair, -65.9 ps on a second global route after the last legalization (wires +3%); worse than tile-13's -52.0 ps, not kept; runs/tile_clock_study.rst"
+tile-15,tile,1737518 (flow of 6b337a2 with scan_link_delay HB2xp67; not kept),place,3.2,0.0,19.0,,,7875.1,60191,"an HB2xp67 delay cell in each of the 6711 scan links at stitching; utilization 63.5%; the scan shift simulation passes through every chain; runs/tile_clock_study.rst"
+tile-15,tile,1737518 (flow of 6b337a2 with scan_link_delay HB2xp67; not kept),clock tree,-4.7,-59.1,25.0,,,8660.7,65343,"first hold repair 20 buffers; global-route parasitics -61.9 ps (TNS -21.4 ns) before repair, -4.7 ps after, with 2441 hold buffers at the 25 ps margin; utilization 69.8%; the routing stage's global route did not end (50 congestion iterations, a clock net's rule dropped, 50 more) and was stopped at 55 minutes"
+tile-16,tile,1737518 (flow of 6b337a2 with route_hold_margin 10),clock tree,-14.7,-622.3,10.0,,,8139.6,58396,"hold margin 10 ps on the stage's global route (25 before): 336 hold buffers there against about 5300 in tile-13; figures after that repair on its global-route parasitics; utilization 65.6%; insertion 228.6 ps mean, 56.4 ps skew; runs/tile_clock_study.rst"
+tile-16,tile,1737518 (flow of 6b337a2 with route_hold_margin 10),global route (routing stage),-10.0,-19.7,0.2,0,,,,"the routing stage's own global route (make tile-route-global, 6 threads; tile-13 -52.0 ps); hold +0.2 ps at FF at a scan link; 23 slew misses at SS on a fresh global route, all in the column buffer"
+engine-23,engine,d5145fd (flow of 6b337a2); tile early abstract and tile-16's clock-stage views,clock tree,-54.8,-1379.4,2.4,,,17099.5,107218,"the engine from synthesis again on a new machine (4 threads); placement as engine-20 (+6.2 ps, 92150 cells); registers 367.9-644.8 ps (mean 579.9), memories 544.1-563.2, tile pins 367.9-381.6 ps on placement parasitics; runs/engine_20.rst"
+engine-23,engine,d5145fd (flow of 6b337a2); tile early abstract and tile-16's clock-stage views,global route,-215.6,-9990.4,-18.8,1141,,,,"overflow 1141 (M5 492, M6 248, M3 168, M7 164); worst: the P memory into tile 2's scalar register (-215.6) and a net inside a merge-tree adder through six wire buffers (-158.8); no detailed routing"
+tile-17,tile,1737518 (flow of 6b337a2 with route_hold_margin 20 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.2,0.0,11.8,,,8607.3,62887,"36 slew misses repaired on the stage's global route (65 buffers), setup repair to +12.2 ps, then about 4300 hold buffers at the 20 ps margin (hold ends at +11.8 ps at FF at a scan enable pin); utilization 69.4%; insertion 233.0 ps mean, 53.2 ps skew"
+tile-17,tile,1737518 (flow of 6b337a2 with route_hold_margin 20 and a 20% slew margin in the clock stage's repairs; not kept),global route (routing stage),-60.3,-483.0,9.5,,,,,"the routing stage's own global route (6 threads): wire length 475911 um against tile-16's 437251 (+8.8%); not kept"

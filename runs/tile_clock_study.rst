@@ -198,3 +198,74 @@ that legalization cost.
   cost less placement: a delay cell in each scan link when the chains are
   stitched, before detailed placement, is the next thing to try; it was
   not tried here.
+
+Runs tile-15 and tile-16: the scan links' hold buffers
+------------------------------------------------------
+
+The machine that held runs tile-11 to tile-14 was replaced, and its build
+folder with it, so tile-13's routed database and its unfinished whole
+sign-off run are gone. Synthesis to placement was run again (12 threads,
+commit 88fe20c's flow) and read as tile-11 did: 53,480 cells, setup
++2.3 ps and hold +19.0 ps with ideal clocks. Run tile-16's clock stage then
+read -48.4 ps before its repair on global-route parasitics, as tile-13's
+did, with the same 1,044 buffers in its first hold repair: the flow repeats
+at a fixed thread count. Both trials ran their clock stage at 6 threads and
+were judged by the routing stage's own global route (``make
+tile-route-global``, 6 threads), which is the figure tile-13's routing
+stage read at -52.0 ps.
+
+- Run tile-15 put an HB2xp67 delay cell in each of the 6,711 scan links
+  between flops as the chains are stitched (``scan_link_delay``), at the
+  capturing flop, before detailed placement. The scan shift simulation
+  passes through every chain of its placed database. Placement: 60,191
+  cells, 7,875.1 um2, utilization 63.5% (59.6% without), setup +3.2 ps.
+  The clock stage's first hold repair took 20 buffers (1,044 without), but
+  its global route read -61.9 ps (TNS -21.4 ns, against -5.9 ns) before
+  repair, and the repair to the 25 ps hold margin still added 2,441 hold
+  buffers: -4.7 ps after repair, 65,343 cells, 8,660.7 um2, utilization
+  69.8%, insertion 235.6 ps mean and 65.1 ps skew. The routing stage's
+  global route did not end: after 50 congestion iterations it dropped a
+  clock net's non-default rule and began 50 more, and it was stopped at
+  55 minutes. Not kept; the setting stays off.
+- Run tile-16 kept the flow and set the hold margin of the repair on the
+  clock stage's global route to 10 ps (25 ps before), the margin of the
+  repair after the tree. That repair added 336 hold buffers where tile-13's
+  added about 5,300. After repair: -14.7 ps setup (TNS -0.62 ns) and
+  +10.0 ps hold at FF on those parasitics; 58,396 cells, 8,139.6 um2
+  (tile-13 8,648.4), utilization 65.6%; the last legalization shortened
+  the wires by 1.6%. The routing stage's global route: no overflow, setup
+  -10.0 ps (TNS -0.02 ns) at SS, against tile-13's -52.0 ps (TNS
+  -0.54 ns), and +0.2 ps hold at FF (tile-13 +16.5 ps), at a scan link's
+  SI pin; insertion 201.8 to 254.3 ps (mean 225.9 ps, skew 52.4 ps).
+
+Tile-16's worst path on that route runs from a column-buffer entry
+clocked at 258.5 ps through an INVx1 that drives 18.5 fF at 175.6 ps of
+slew to the lane select, and on through the multiplier into
+``u_dot/product_1[156]``, clocked at 206.8 ps: the 51.7 ps between the two
+clocks is most of what it misses. The same route leaves 23 pins over
+320 ps of slew at SS (4 at FF), all in ``u_column_buffer``, the worst
+516 ps at the inputs of four buffers driven by an OR4x1 over about 50 um;
+with placement parasitics that net reads under the limit, and the stage's
+repair on its own global route found only 2 slew misses.
+
+Its hold at FF (+0.2 ps) is below what routing and the engine's flat
+timing take from it (about 3 ps and 4 to 6 ps in runs tile-11 and tile-13
+and in the settings' note).
+
+Run tile-17: a 20 ps hold margin with a slew margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same placement, the clock stage with the hold margin of its
+repair on global-route parasitics at 20 ps (routing's 3 ps and the engine's
+4 to 6 ps over tile-16's +10 ps loss to the fresh route) and a slew margin
+of 20% (256 ps) in both of its design repairs. The slew repair on the
+stage's global route found 36 misses (65 buffers), the setup repair then
+reached +12.2 ps (tile-16 -14.7 ps), and the hold repair added about 4,300
+buffers (62,887 cells, 8,607.3 um2, utilization 69.4%) and ended at
++11.8 ps at FF on a scan enable pin. The routing stage's global route read
+-60.3 ps (TNS -0.48 ns) and +9.5 ps hold at FF, with 8.8% more wire than
+tile-16's. The hold buffers again cost the setup that the repair had won,
+so the margin stays at 10 ps (the flow's setting from this run on), and the
+hold left at FF is for the ECO round on the routed tile, which so far costs a
+whole routing. A run with the slew margin
+and the 10 ps hold margin is the next reading.
