@@ -36,10 +36,13 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 007631d (32.3 minutes);
-later commits change records, `signoff/pending`, this page and the
-tile's clock-stage settings (ICGx2 gates, BUFx16f tree), which CI does not
-run.
+last changed it. CI passed on a clean clone of 6b337a2 (31.2 minutes);
+later commits change records, this page and the tile's clock-stage hold
+margin, which CI does not run. The machine that held the routed run
+tile-13 was replaced with its build folder; runs tile-15 to tile-17 and
+engine-23 were built again from the committed flow (synthesis to placement
+reads as tile-11 and engine-20 did), and no routed tile or engine exists
+on the present machine.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
@@ -68,8 +71,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps | runs engine-10 to engine-22 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
-| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run had not finished when this page was written | runs tile-6, tile-11 and tile-13 |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps | runs engine-10 to engine-23 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since), not routed | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
@@ -85,7 +88,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted | runs tile-6, tile-11 and tile-13 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938 | runs engine-10 to engine-22; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141 | runs engine-10 to engine-23; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
 | Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
@@ -196,8 +199,13 @@ are estimates.
   its registers sit at 618.0 ps (mean) and its tile pins at 367.6 to
   408.8 ps, about 78 ps earlier than engine-21's with the same spread, for
   the same WNS (-148.6 ps), TNS -8.69 ns, hold -19.9 ps at FF and overflow
-  938 (`runs/engine_20.rst`). No detailed routing on these: timing is not
-  near met.
+  938 (`runs/engine_20.rst`). Run engine-23 is the same flow again on this
+  machine, on the tile's early abstract and run tile-16's clock-stage
+  views: -54.8 ps after its tree as engine-22, and on global-route
+  parasitics -215.6 ps (TNS -9.99 ns), hold -18.8 ps at FF and overflow
+  1,141, with the P memory into tile 2's scalar register and a merge-tree
+  adder's net through six wire buffers of 64 to 133 ps the worst. No
+  detailed routing on these: timing is not near met.
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
   still in its strips of the die when work stopped, and two LVS runs beside
@@ -251,13 +259,26 @@ are estimates.
   global-route parasitics after repair (tile-11 -31.6 ps) and 228.6 ps
   mean insertion. Routed clean (no ECO), it reads -79.8 ps at SS (TNS
   -2.12 ns), +129.3 ps at FF and hold +13.3 ps at FF in the flow, with
-  219.6 ps mean insertion and 58.4 ps skew; its whole sign-off run had
-  not finished when this page was written. Legalizing about 5,300 hold
-  buffers (the scan links' SI pins) after the clock stage's last setup
-  repair costs 37 ps (tile-13) to 112 ps (tile-11) between that repair
-  and the routing stage's global route; repairing hold to that margin
-  before the global route instead (trial run tile-14) was 13.9 ps worse
-  and was not kept.
+  219.6 ps mean insertion and 58.4 ps skew; its whole sign-off run did
+  not finish (lvs, equiv, bench, parasitics, corners and coverage had
+  passed; slack was open at -79.8 ps and electrical at 201 slew pins at
+  SS), and its database went with the replaced machine, so it has no
+  verdict. Legalizing about 5,300 hold buffers (the scan links' SI pins)
+  after the clock stage's last setup repair costs 37 ps (tile-13) to
+  112 ps (tile-11) between that repair and the routing stage's global
+  route. Of the trials from the same placement (`runs/tile_clock_study.rst`):
+  repairing hold to that margin before the global route (tile-14) read
+  -65.9 ps; a delay cell in every scan link at stitching (tile-15) left
+  2,441 hold buffers to the repair and a global route that did not
+  converge; a 10 ps hold margin on the stage's global route (tile-16, the
+  flow's setting since) took 336 hold buffers and reads -10.0 ps (TNS
+  -0.02 ns) on the routing stage's global route, with hold +0.2 ps at FF
+  and 23 slew pins over 320 ps at SS on a fresh global route; a 20 ps
+  margin with a 20% slew margin (tile-17) took about 4,300 and read
+  -60.3 ps. Tile-16's clock stage has not been routed: routing takes
+  about five hours, more than this machine's sessions leave after the
+  stages before it, and its hold at FF may end a few ps short after
+  routing.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
