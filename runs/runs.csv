@@ -64,5 +64,9 @@ tile-16,tile,1737518 (flow of 6b337a2 with route_hold_margin 10),clock tree,-14.
 tile-16,tile,1737518 (flow of 6b337a2 with route_hold_margin 10),global route (routing stage),-10.0,-19.7,0.2,0,,,,"the routing stage's own global route (make tile-route-global, 6 threads; tile-13 -52.0 ps); hold +0.2 ps at FF at a scan link; 23 slew misses at SS on a fresh global route, all in the column buffer"
 engine-23,engine,d5145fd (flow of 6b337a2); tile early abstract and tile-16's clock-stage views,clock tree,-54.8,-1379.4,2.4,,,17099.5,107218,"the engine from synthesis again on a new machine (4 threads); placement as engine-20 (+6.2 ps, 92150 cells); registers 367.9-644.8 ps (mean 579.9), memories 544.1-563.2, tile pins 367.9-381.6 ps on placement parasitics; runs/engine_20.rst"
 engine-23,engine,d5145fd (flow of 6b337a2); tile early abstract and tile-16's clock-stage views,global route,-215.6,-9990.4,-18.8,1141,,,,"overflow 1141 (M5 492, M6 248, M3 168, M7 164); worst: the P memory into tile 2's scalar register (-215.6) and a net inside a merge-tree adder through six wire buffers (-158.8); no detailed routing"
-tile-17,tile,1737518 (flow of 6b337a2 with route_hold_margin 20 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.2,0.0,11.8,,,8607.3,62887,"36 slew misses repaired on the stage's global route (65 buffers), setup repair to +12.2 ps, then about 4300 hold buffers at the 20 ps margin (hold ends at +11.8 ps at FF at a scan enable pin); utilization 69.4%; insertion 233.0 ps mean, 53.2 ps skew"
+tile-17,tile,1737518 (flow of 6b337a2 with route_hold_margin 20 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.2,0.0,11.8,,,8607.3,62887,"36 slew misses repaired on the stage's global route (65 buffers), setup repair to +12.2 ps, then about 4700 hold buffers at the 20 ps margin (hold ends at +11.8 ps at FF at a scan enable pin); utilization 69.4%; insertion 233.0 ps mean, 53.2 ps skew"
 tile-17,tile,1737518 (flow of 6b337a2 with route_hold_margin 20 and a 20% slew margin in the clock stage's repairs; not kept),global route (routing stage),-60.3,-483.0,9.5,,,,,"the routing stage's own global route (6 threads): wire length 475911 um against tile-16's 437251 (+8.8%); not kept"
+tile-18,tile,1737518 (flow of 6b337a2 with route_hold_margin 20; not kept),clock tree,-14.7,-622.8,17.1,,,8587.0,62780,"the hold margin alone at 20 ps: setup repair as tile-16 (-14.7 ps), then about 4700 hold buffers (5168 endpoints under the margin) to +17.1 ps at FF on the stage's global-route parasitics; utilization 69.3%"
+tile-18,tile,1737518 (flow of 6b337a2 with route_hold_margin 20; not kept),global route (routing stage),-50.1,-591.0,9.5,,,,,"the routing stage's own global route (6 threads): wire length 475712 um (+8.8% over tile-16); the hold buffers cost 40 ps of setup against tile-16"
+tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.6,0.0,10.0,,,8169.0,58593,"tile-16's hold margin with tile-17's slew margin: setup +12.6 ps and hold +10.0 ps at FF after the repair on the stage's global-route parasitics; utilization 65.9%"
+tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),global route (routing stage),-26.0,-78.7,-3.8,,,,,"the routing stage's own global route (6 threads): setup -26.0 ps (broadcast_q[193] into u_dot/product_1[205]), hold -3.8 ps at FF (own_q[53] into broadcast_q[93]); 1 slew pin over 320 ps at SS and none at FF on a fresh global route (tile-16: 23 and 4)"

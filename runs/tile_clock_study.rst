@@ -260,7 +260,7 @@ repair on global-route parasitics at 20 ps (routing's 3 ps and the engine's
 4 to 6 ps over tile-16's +10 ps loss to the fresh route) and a slew margin
 of 20% (256 ps) in both of its design repairs. The slew repair on the
 stage's global route found 36 misses (65 buffers), the setup repair then
-reached +12.2 ps (tile-16 -14.7 ps), and the hold repair added about 4,300
+reached +12.2 ps (tile-16 -14.7 ps), and the hold repair added about 4,700
 buffers (62,887 cells, 8,607.3 um2, utilization 69.4%) and ended at
 +11.8 ps at FF on a scan enable pin. The routing stage's global route read
 -60.3 ps (TNS -0.48 ns) and +9.5 ps hold at FF, with 8.8% more wire than
@@ -269,3 +269,78 @@ so the margin stays at 10 ps (the flow's setting from this run on), and the
 hold left at FF is for the ECO round on the routed tile, which so far costs a
 whole routing. A run with the slew margin
 and the 10 ps hold margin is the next reading.
+
+Run tile-18: the 20 ps hold margin alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile-17's hold margin without its slew margin, to part the two. The setup
+repair on the stage's global route ends as tile-16's (-14.7 ps); the hold
+repair then finds 5,168 endpoints under 20 ps and adds about 4,700 buffers
+(62,780 cells, 8,587.0 um2, utilization 69.3%), to +17.1 ps at FF. The
+routing stage's global route reads -50.1 ps (TNS -0.59 ns) with hold
++9.5 ps at FF and 8.8% more wire than tile-16's: the hold buffers alone
+cost about 40 ps of setup, and the slew margin about 10 ps more in
+tile-17.
+
+Run tile-19: the 10 ps hold margin with the slew margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile-16's hold margin with tile-17's 20% slew margin. After the repair on
+the stage's global route it read +12.6 ps setup and +10.0 ps hold at FF
+(58,593 cells, 8,169.0 um2, utilization 65.9%); the routing stage's global
+route then read -26.0 ps (TNS -0.08 ns; ``broadcast_q[193]`` into
+``u_dot/product_1[205]``) and -3.8 ps hold at FF (TNS -4.2 ps, ``own_q[53]``
+into ``broadcast_q[93]``). A fresh global route of its clock stage leaves
+one pin over 320 ps of slew at SS (351.1 ps) and none at FF, where
+tile-16's leaves 23 and 4. So the slew margin buys most of the electrical
+item at this stage, for 16 ps of setup and 4 ps of hold on that route.
+
+.. list-table:: The routing stage's global route of each clock stage (SS setup, FF hold)
+   :header-rows: 1
+
+   * - Run
+     - Hold margin, slew margin
+     - Hold buffers on the stage's global route
+     - Setup WNS (TNS)
+     - Hold at FF
+     - Wire length
+   * - tile-13
+     - 25 ps, none
+     - about 5,300
+     - -52.0 ps (-0.54 ns)
+     - +16.5 ps
+     - (not read)
+   * - tile-16
+     - 10 ps, none
+     - 336
+     - -10.0 ps (-0.02 ns)
+     - +0.2 ps
+     - 437,251 um
+   * - tile-17
+     - 20 ps, 20%
+     - about 4,700
+     - -60.3 ps (-0.48 ns)
+     - +9.5 ps
+     - 475,911 um
+   * - tile-18
+     - 20 ps, none
+     - about 4,700
+     - -50.1 ps (-0.59 ns)
+     - +9.5 ps
+     - 475,712 um
+   * - tile-19
+     - 10 ps, 20%
+     - 429
+     - -26.0 ps (-0.08 ns)
+     - -3.8 ps
+     - 440,783 um
+
+Tile-17's and tile-18's hold buffers are counted from the cells before and
+after that repair, which printed no count of its own there.
+
+The flow keeps tile-16's settings. Every scan link between flops on one
+leaf of the tree has about 16 ps of hold at FF (clock to QN about 30 ps
+against 6 ps of hold and 8 ps of uncertainty), so any margin over that
+buffers nearly every link, and links across leaves need more. Ordering the
+chains by the built tree's leaves, after the clock tree, would leave few
+links across leaves; it has not been tried.

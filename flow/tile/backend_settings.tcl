@@ -18,7 +18,7 @@ set route_setup_margin 70
 # Hold: 25 ps took about 5,300 hold buffers, nearly all at scan links' SI pins, after the last setup
 # repair, and the routing stage's global route then read -52.0 ps (run tile-13). 10 ps took 336 and that
 # route read -10.0 ps, but left only +0.2 ps of hold at FF (run tile-16), where routing cost about 3 ps more
-# in runs tile-11 and tile-13. 20 ps took about 4,300 and read -60.3 ps (run tile-17, with a slew margin).
+# in runs tile-11 and tile-13. 20 ps took about 4,700 and read -60.3 ps (run tile-17, with a slew margin).
 set route_hold_margin 10
 set repair_utilization 80
 

@@ -39,7 +39,7 @@ commit is in `runs/runs.csv`; this page's figures stand at the commit that
 last changed it. CI passed on a clean clone of 6b337a2 (31.2 minutes);
 later commits change records, this page and the tile's clock-stage hold
 margin, which CI does not run. The machine that held the routed run
-tile-13 was replaced with its build folder; runs tile-15 to tile-17 and
+tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did), and no routed tile or engine exists
 on the present machine.
@@ -274,8 +274,10 @@ are estimates.
   flow's setting since) took 336 hold buffers and reads -10.0 ps (TNS
   -0.02 ns) on the routing stage's global route, with hold +0.2 ps at FF
   and 23 slew pins over 320 ps at SS on a fresh global route; a 20 ps
-  margin with a 20% slew margin (tile-17) took about 4,300 and read
-  -60.3 ps. Tile-16's clock stage has not been routed: routing takes
+  margin took about 4,700 and read -50.1 ps (tile-18), -60.3 ps with a
+  20% slew margin (tile-17); the 10 ps margin with that slew margin
+  (tile-19) read -26.0 ps and -3.8 ps hold at FF, but left one slew pin
+  over 320 ps on a fresh global route. Tile-16's clock stage has not been routed: routing takes
   about five hours, more than this machine's sessions leave after the
   stages before it, and its hold at FF may end a few ps short after
   routing.
