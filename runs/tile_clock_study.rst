@@ -338,9 +338,11 @@ item at this stage, for 16 ps of setup and 4 ps of hold on that route.
 Tile-17's and tile-18's hold buffers are counted from the cells before and
 after that repair, which printed no count of its own there.
 
-The flow keeps tile-16's settings. Every scan link between flops on one
-leaf of the tree has about 16 ps of hold at FF (clock to QN about 30 ps
-against 6 ps of hold and 8 ps of uncertainty), so any margin over that
-buffers nearly every link, and links across leaves need more. Ordering the
+The flow keeps tile-16's settings. A scan link between flops on one leaf
+of the tree has about 16 to 21 ps of hold at FF (clock to QN about 30 ps
+against 6 ps of hold and 8 ps of uncertainty, less the common path's
+pessimism; tile-16's worst hold paths on the routing stage's global route),
+so a margin of 20 ps puts most links under it (5,168 endpoints in
+tile-18), and links across leaves need more. Ordering the
 chains by the built tree's leaves, after the clock tree, would leave few
 links across leaves; it has not been tried.
