@@ -236,7 +236,9 @@ stage read at -52.0 ps.
   the wires by 1.6%. The routing stage's global route: no overflow, setup
   -10.0 ps (TNS -0.02 ns) at SS, against tile-13's -52.0 ps (TNS
   -0.54 ns), and +0.2 ps hold at FF (tile-13 +16.5 ps), at a scan link's
-  SI pin; insertion 201.8 to 254.3 ps (mean 225.9 ps, skew 52.4 ps).
+  SI pin; insertion 201.8 to 254.3 ps (mean 225.9 ps, skew 52.4 ps). The
+  same global route at 12 threads, the routing stage's count, reads the
+  same figures and the same wire length (437,251 um).
 
 Tile-16's worst path on that route runs from a column-buffer entry
 clocked at 258.5 ps through an INVx1 that drives 18.5 fF at 175.6 ps of
