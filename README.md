@@ -36,9 +36,8 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 6b337a2 (31.2 minutes);
-later commits change records, this page and the tile's clock-stage hold
-margin, which CI does not run. The machine that held the routed run
+last changed it. CI passed on a clean clone of ebf4956 (29.9 minutes;
+6b337a2 31.2 minutes); later commits change records and this page. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did), and no routed tile or engine exists
