@@ -70,3 +70,4 @@ tile-18,tile,1737518 (flow of 6b337a2 with route_hold_margin 20; not kept),clock
 tile-18,tile,1737518 (flow of 6b337a2 with route_hold_margin 20; not kept),global route (routing stage),-50.1,-591.0,9.5,,,,,"the routing stage's own global route (6 threads): wire length 475712 um (+8.8% over tile-16); the hold buffers cost 40 ps of setup against tile-16"
 tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.6,0.0,10.0,,,8169.0,58593,"tile-16's hold margin with tile-17's slew margin: setup +12.6 ps and hold +10.0 ps at FF after the repair on the stage's global-route parasitics; utilization 65.9%"
 tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),global route (routing stage),-26.0,-78.7,-3.8,,,,,"the routing stage's own global route (6 threads): setup -26.0 ps (broadcast_q[193] into u_dot/product_1[205]), hold -3.8 ps at FF (own_q[53] into broadcast_q[93]); 1 slew pin over 320 ps at SS and none at FF on a fresh global route (tile-16: 23 and 4)"
+tile-16,tile,1737518 (flow of 3b29f5f),route (stopped),-10.0,-19.7,0.2,0,27476,,,"the routing stage from tile-16's clock stage (10 threads, jemalloc): its global route as before (-10.0 ps, hold +0.2 ps at FF, 437251 um); router pass 0 left 27476 markers in 30 minutes (tile-13 31929), peak 17.4 GB; stopped in pass 1 for the landing; no database"

@@ -238,7 +238,11 @@ stage read at -52.0 ps.
   -0.54 ns), and +0.2 ps hold at FF (tile-13 +16.5 ps), at a scan link's
   SI pin; insertion 201.8 to 254.3 ps (mean 225.9 ps, skew 52.4 ps). The
   same global route at 12 threads, the routing stage's count, reads the
-  same figures and the same wire length (437,251 um).
+  same figures and the same wire length (437,251 um), and so does the
+  routing stage itself at 10 threads (``make tile-route``), whose first
+  router pass left 27,476 markers in 30 minutes (tile-13's 31,929), with
+  a peak of 17.4 GB; that run was stopped in its second pass, for the end
+  of the session, and left no database.
 
 Tile-16's worst path on that route runs from a column-buffer entry
 clocked at 258.5 ps through an INVx1 that drives 18.5 fF at 175.6 ps of

@@ -278,8 +278,9 @@ are estimates.
   (tile-19) read -26.0 ps and -3.8 ps hold at FF, but left one slew pin
   over 320 ps on a fresh global route. Tile-16's clock stage has not been routed: routing takes
   about five hours, more than this machine's sessions leave after the
-  stages before it, and its hold at FF may end a few ps short after
-  routing.
+  stages before it (its routing stage's first router pass left 27,476
+  markers in 30 minutes, against tile-13's 31,929, and was stopped in the
+  second), and its hold at FF may end a few ps short after routing.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
