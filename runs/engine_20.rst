@@ -230,3 +230,55 @@ was not read further. Against engine-22 this run differs in its tile
 abstract (early rather than routed tile-11) and tile timing views (a clock
 stage's rather than a routed tile's), so the two are not a like-for-like
 comparison. No detailed routing.
+
+Run engine-23's endpoints by register group
+-------------------------------------------
+
+The global-route database of run engine-23 was read again (its routes are
+kept in the database, and the reading repeats -215.6 ps) and every
+endpoint's slack listed at SS (setup) and FF (hold), 3,000 a path group.
+537 endpoints miss setup (TNS -9.99 ns), 35 miss hold (TNS -0.14 ns). By
+register group, worst first (worst slack, endpoints, their TNS):
+
+===============================================================  ========  =====  =========
+Group                                                            Worst ps  Count  TNS ps
+===============================================================  ========  =====  =========
+``u_sequencer/u_pds/g_scalar[*]`` (tiles 2 and 3, gates too)       -215.6     16     -708.1
+``u_dq_path/u_merge_tree/g_lane[*].g_quad[*].u_add/sum_n_q``       -158.8      5     -279.6
+``u_sequencer/u_acc/g_preload[0]``                                 -104.4     32    -2107.7
+``u_ld_write_gate`` enable                                          -94.1      1      -94.1
+merge tree's gate copies (``u_gate/u_cell_*``) enables              -92.0      7     -421.4
+``u_sequencer/u_acc/acc_out_data``                                  -76.3     13     -386.5
+``u_dq_path/u_merge_tree/tree_enable_q``                            -71.0      1      -71.0
+``u_dq_path/u_result_arbiter`` (``dq_sent``, ``res_data``, ...)     -68.8    424    -4936.4
+``g_write[*].group_addr`` and ``group_data``                        -61.4      8     -307.0
+===============================================================  ========  =====  =========
+
+The smaller groups (the dQ memories' addresses, ``write_qd_we``,
+``write_kv_we``, ``u_stage``) are each under 45 ps. The paths, read with
+each cell's place:
+
+- Tiles 2 and 3's scalar registers stand at their pins (x about 308 and
+  328 um); the P memory's read crosses about 390 um west through six or
+  seven wire buffers. Tile 2's scalar gate takes its enable from reset
+  copy ``g_logic[6]`` at x 666 um through seven wire buffers (-51.9 ps).
+- The dK memory's read into tile 0's preload registers: the select
+  (``dk_copy[0]`` at x 619 um, the AO21 beside the memory at x 726 um)
+  drives five wire buffers to the registers at x 249 um.
+- ``tree_enable_q`` at the merge tree's west end (x 58 um) takes
+  ``write_phase`` from the sequencer at x 683 um through eight wire
+  buffers; ``dq_sent`` takes ``res_ready`` from its input pin at x 303 um
+  to x 53 um.
+- ``g_write[1].group_addr``: the operand port's ``head_key`` (x 393 um,
+  y 101 um) into the loader's core in the spine (y 235 um) and back out to
+  the north band (y 359 um, x 272 um).
+- The merge tree's adder ``g_lane[1].g_quad[1].u_add``: its logic stands
+  east (last gate before x 476 um), its ``sum_n_q`` register at x 103 um;
+  the output net takes six wire buffers.
+
+Review items L-1 and L-2 (the L/D memory's write registers and its pins)
+were read from the same lists: ``write_ld_*`` are outside the 3,000 worst
+setup endpoints of the clock (so at least +170.0 ps at SS) and hold by
++1.5 ps at FF at the worst (``write_ld_data[9]``); the L/D memory's pins
+are outside both lists (setup at least +170.0 ps, hold at least +13.1 ps).
+No miss there on this run.
