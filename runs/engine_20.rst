@@ -282,3 +282,84 @@ setup endpoints of the clock (so at least +170.0 ps at SS) and hold by
 +1.5 ps at FF at the worst (``write_ld_data[9]``); the L/D memory's pins
 are outside both lists (setup at least +170.0 ps, hold at least +13.1 ps).
 No miss there on this run.
+
+Runs engine-24 and engine-25: feed registers toward the memories
+----------------------------------------------------------------
+
+The engine's global placement moves each tile's scalar register to the
+tile's pins, or part of the way toward the P and dS memories
+(``flow/engine/global_place.tcl``). That move now serves any group of
+registers that loads a tile's operand pins from memories at the east end
+(``feed_groups`` in ``flow/engine/settings.tcl``), and from engine-23's
+lists (above) two groups changed: the scalar registers of tiles 2 and 3
+stand half way, as those of tiles 0 and 1 do, and tile 0's preload
+registers stand half way toward the dK and dV memories. Both runs started
+from engine-23's scan database (its floorplan, grid and scan stages were
+kept, since the changed settings are read only from global placement on),
+at 3 threads, on the same early tile abstract and tile-16's clock-stage
+views.
+
+- Engine-24 (the moves alone): placement's first setup repair started at
+  -110.7 ps on ``g_preload[0].preload[22]`` and the stage ended at
+  -30.0 ps (TNS -0.07 ns). The path ran from the dV memory through the
+  preload select beside it, five wire buffers west to the select's last
+  gate (``AND2x4``, the zero select), which global placement had put beside
+  tile 0's pins where the registers stood before the move, and two wire
+  buffers back east to the register. The run was stopped in its clock
+  stage.
+- Engine-25 adds the cone: a register moved toward the memories takes with
+  it the gates in front of its D input whose output drives that logic
+  alone, up to four gates deep (``feed_cone_depth``): 32 cells for each
+  scalar register of tiles 0 to 3 and 96 for tile 0's preload registers.
+  Placement ended at +6.2 ps (92,265 cells, 15,285.9 um2), the place
+  stage's first repair starting at -206.8 ps on ``acc_out_data[161]`` as
+  in engine-23, not on the preload registers.
+
+Engine-25 against engine-23 (slow corner unless named):
+
+=======================  ====================  ======================
+Figure                   engine-23             engine-25
+=======================  ====================  ======================
+clock tree: setup        -54.8 ps (-1.38 ns)   -54.8 ps (-1.26 ns)
+clock tree: hold FF      +2.4 ps               +2.5 ps
+global route: overflow   1,141                 1,068 (M3 650, M6 286)
+global route: setup      -215.6 ps (-9.99 ns)  -160.6 ps (-14.43 ns)
+global route: setup FF   -33.1 ps              +57.2 ps
+global route: hold FF    -18.8 ps (-0.14 ns)   -38.9 ps (-3.31 ns)
+endpoints missing setup  537                   319
+=======================  ====================  ======================
+
+What the moves were for: tiles 2 and 3's scalar registers now meet (tile 3's
+bit 14 +169.7 ps, from -44.5 ps), and tile 0's preload registers miss by
+41.8 ps at 2 endpoints (from -104.4 ps at 32). What came instead, worst
+first:
+
+- ``u_sequencer/u_acc``'s head gate enable (-160.6 ps) and
+  ``acc_out_data`` (193 endpoints, -141.3 ps, TNS -8.94 ns): the result
+  arbiter's ``acc_out_ready`` at x 318 um into the accumulator's read
+  logic at x 537 to 592 um and back west (to the gate at x 316 um, or to
+  the data registers at x 436 um through two wire buffers). In engine-23
+  the same group missed at 13 endpoints by up to 76.3 ps.
+- The merge tree's gate copies (-153.3 ps): reset copy ``g_logic[21]`` at
+  x 57 um into a gate copy at x 655 um, the same eleven cells as in
+  engine-23 (-92.0 ps there) but about 60 ps slower in their wires.
+- Tiles 4 and 5's scalar registers (30 endpoints, -134.8 ps), at their
+  pins as before (x 408 um, where tiles 0 and 1's registers, half way,
+  also stand; tile 0's miss at 9 more endpoints): the dS path's last wire
+  buffer into tile 5's register jumps 114 ps from (527, 343) to
+  (469, 246) um, a detour on these parasitics. In engine-23 tile 4's
+  register met by +82.5 ps and tile 0's by +54.8 ps.
+- Hold at FF: ``u_sram_qrow1``'s address (-38.9 ps) and the broadcast
+  copies (``u_bcast/g_copy``, 34 endpoints, -34.7 ps) lead 371 endpoints.
+  No hold repair runs at global route in this flow.
+
+The moves did what they were for. The new misses are cross-die control
+paths (the result arbiter into the accumulator's read logic, one reset
+copy into gate copies across the die) and a detour in the spine, where
+the registers of tiles 0, 1, 4 and 5 now stand together with their cones.
+Their wires came out slower than in engine-23 while the overflow fell, so
+the global route's layer use differs between the two runs; that was not
+read further. The flow keeps engine-25's settings: the targeted paths
+were read and met, and the new misses have causes of their own (the
+cross-die control paths were already among engine-23's worst). No
+detailed routing.

@@ -71,3 +71,7 @@ tile-18,tile,1737518 (flow of 6b337a2 with route_hold_margin 20; not kept),globa
 tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),clock tree,12.6,0.0,10.0,,,8169.0,58593,"tile-16's hold margin with tile-17's slew margin: setup +12.6 ps and hold +10.0 ps at FF after the repair on the stage's global-route parasitics; utilization 65.9%"
 tile-19,tile,1737518 (flow of 6b337a2 with route_hold_margin 10 and a 20% slew margin in the clock stage's repairs; not kept),global route (routing stage),-26.0,-78.7,-3.8,,,,,"the routing stage's own global route (6 threads): setup -26.0 ps (broadcast_q[193] into u_dot/product_1[205]), hold -3.8 ps at FF (own_q[53] into broadcast_q[93]); 1 slew pin over 320 ps at SS and none at FF on a fresh global route (tile-16: 23 and 4)"
 tile-16,tile,1737518 (flow of 3b29f5f),route (stopped),-10.0,-19.7,0.2,0,27476,,,"the routing stage from tile-16's clock stage (10 threads, jemalloc): its global route as before (-10.0 ps, hold +0.2 ps at FF, 437251 um); router pass 0 left 27476 markers in 30 minutes (tile-13 31929), peak 17.4 GB; stopped in pass 1 for the landing; no database"
+engine-24,engine,d5145fd (flow of f1a6634 with the feed-register groups: tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories); tile early abstract and tile-16's clock-stage views,place,-30.0,-66.8,19.8,,,15232.7,92244,"from engine-23's scan database (3 threads); the preload select's last gate left beside tile 0's pins by global placement, between two runs of wire buffers (-110.7 ps into the place stage's first repair); stopped in its clock stage; runs/engine_20.rst"
+engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,place,6.2,0.0,19.8,,,15285.9,92265,"3 threads from engine-23's scan database; 32 cells with each scalar register of tiles 0 to 3 and 96 with tile 0's preload registers; runs/engine_20.rst"
+engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,clock tree,-54.8,-1259.3,2.5,,,17179.7,107196,"registers 367.9-644.8 ps (mean 579.3), memories 544.1-563.2, tile pins 367.9-381.1 ps on placement parasitics"
+engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,global route,-160.6,-14433.3,-38.9,1068,,,,"overflow 1068 (M3 650, M6 286, M4 72, M2 46); tiles 2 and 3's scalar registers and tile 0's preload registers met or within 41.8 ps; worst: acc_out_ready into the accumulator's head gate (-160.6) and acc_out_data (193 endpoints), reset copy g_logic[21] into the merge tree's gate copies (-153.3), tiles 4 and 5's scalar registers (-134.8); no detailed routing"

@@ -100,91 +100,134 @@ foreach {group region} $loader_groups {
   odb::dbRegion_destroy $region
 }
 
-# Move each tile's scalar register and its clock gate to the tile's scalar pins, in the spine
+# Move each tile's feed registers (scalar, preload) and their clock gates to the tile's pins, in the spine
 # Regions of this size made the placer diverge (GPL-0304), so the cells move after global placement,
 # and the place stage legalizes them; the multiplexer in front of them stays where the placer put it.
-set memory_x ""
-foreach name $scalar_memories {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    stage_error "no memory $name for the scalar registers"
-  }
-  set box [$inst getBBox]
-  set mx [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$memory_x eq "" || $mx < $memory_x} {
-    set memory_x $mx
-  }
-}
-for {set t 0} {$t < 8} {incr t} {
-  set tile [$block findInst u_tile$t]
-  if {$tile eq "NULL"} {
-    stage_error "no instance u_tile$t for its scalar register"
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$tile getITerms] {
-    if {[string match sc_data* [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
+dict for {feed group} $feed_groups {
+  set prefix [dict get $group cells]
+  set memory_x ""
+  foreach name [dict get $group memories] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      stage_error "no memory $name for the $feed registers"
+    }
+    set box [$inst getBBox]
+    set mx [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$memory_x eq "" || $mx < $memory_x} {
+      set memory_x $mx
     }
   }
-  if {$xs eq ""} {
-    stage_error "no sc_data pins on u_tile$t"
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set tile_box [$tile getBBox]
-  set offset [expr {round($scalar_offset * $dbu)}]
-  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-  # Tiles far from the P and dS memories take their register part of the way toward them
-  set toward [dict get $scalar_toward_memory $t]
-  if {$toward > 0} {
-    set x [expr {round($x + $toward * ($memory_x - $x))}]
-  }
-  # The pins face the spine: the north edge of a south-row tile, the south edge of a north-row tile
-  if {abs([lindex $ys end] - [$tile_box yMax]) < abs([lindex $ys 0] - [$tile_box yMin])} {
-    set y [expr {[$tile_box yMax] + $offset}]
-  } else {
-    set y [expr {[$tile_box yMin] - $offset}]
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[string first "u_sequencer/u_pds/g_scalar\\\[$t\\\]." [$inst getName]] == 0} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
+  for {set t 0} {$t < 8} {incr t} {
+    # A tile that the group does not list keeps its registers where the placer put them
+    if {![dict exists $group toward $t]} continue
+    set tile [$block findInst u_tile$t]
+    if {$tile eq "NULL"} {
+      stage_error "no instance u_tile$t for its $feed register"
     }
-  }
-  if {$moved == 0} {
-    stage_error "no scalar register of tile $t matched"
-  }
-  # Move the inverters and buffers between each register and its pin too: the scan flops drive QN,
-  # and the placer left the inverter after each one beside the memories
-  foreach iterm [$tile getITerms] {
-    if {![string match sc_data* [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      if {[string first "u_sequencer/u_pds/g_scalar\\\[$t\\\]." [$inst getName]] == 0} break
-      set inputs {}
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-          lappend inputs $pin
+    set xs {}
+    set ys {}
+    foreach iterm [$tile getITerms] {
+      if {[string match [dict get $group pins] [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {$xs eq ""} {
+      stage_error "no [dict get $group pins] pins on u_tile$t"
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set tile_box [$tile getBBox]
+    set offset [expr {round($feed_offset * $dbu)}]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    # Tiles far from the memories take their register part of the way toward them
+    set toward [dict get $group toward $t]
+    if {$toward > 0} {
+      set x [expr {round($x + $toward * ($memory_x - $x))}]
+    }
+    # The pins face the spine: the north edge of a south-row tile, the south edge of a north-row tile
+    if {abs([lindex $ys end] - [$tile_box yMax]) < abs([lindex $ys 0] - [$tile_box yMin])} {
+      set y [expr {[$tile_box yMax] + $offset}]
+    } else {
+      set y [expr {[$tile_box yMin] - $offset}]
+    }
+    set own "$prefix\\\[$t\\\]."
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[string first $own [$inst getName]] == 0} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      stage_error "no $feed register of tile $t matched"
+    }
+    # A register moved toward the memories takes the logic in front of its D input with it, through
+    # gates whose output drives that logic alone, up to feed_cone_depth gates deep: global placement
+    # put that logic beside the register's place before the move, and left as it was, the path ran
+    # out to it and back (run engine-24's placement: the preload select's last gate beside tile 0's
+    # pins, between two runs of wire buffers, -110.7 ps into the place stage's repair)
+    if {$toward > 0} {
+      set sinks {}
+      foreach inst [$block getInsts] {
+        if {[string first $own [$inst getName]] != 0} continue
+        set d [$inst findITerm D]
+        if {$d ne "NULL"} {
+          lappend sinks $d
         }
       }
-      if {[llength $inputs] != 1} {
-        stage_error "[$inst getName] between a scalar register and u_tile$t/[[$iterm getMTerm] getName] is no inverter or buffer"
+      for {set level 0} {$level < $feed_cone_depth && [llength $sinks] > 0} {incr level} {
+        set next {}
+        foreach sink $sinks {
+          set net [$sink getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} continue
+          set inst [$driver getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [$master isSequential] || [string first $own [$inst getName]] == 0} continue
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr moved
+          foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+              lappend next $pin
+            }
+          }
+        }
+        set sinks $next
       }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr moved
-      set net [[lindex $inputs 0] getNet]
     }
+    # Move the inverters and buffers between each register and its pin too: the scan flops drive QN,
+    # and the placer left the inverter after each one beside the memories
+    foreach iterm [$tile getITerms] {
+      if {![string match [dict get $group pins] [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string first $own [$inst getName]] == 0} break
+        set inputs {}
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs $pin
+          }
+        }
+        if {[llength $inputs] != 1} {
+          stage_error "[$inst getName] between a $feed register and u_tile$t/[[$iterm getMTerm] getName] is no inverter or buffer"
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        set net [[lindex $inputs 0] getNet]
+      }
+    }
+    puts [format "%s register %d: %d cells moved to %.1f %.1f um" $feed $t $moved [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
-  puts [format "scalar register %d: %d cells moved to %.1f %.1f um" $t $moved [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 estimate_parasitics -placement

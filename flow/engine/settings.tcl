@@ -74,16 +74,40 @@ set loader_port_cells {^u_loader/u_port/}
 # the sequencer and the write groups of both bands, while the port's registers stay at the pins.
 set loader_core_cells {^u_loader/}
 
-# Scalar registers: each tile's scalar register and its clock gate stand in the spine this far from
-# the tile's scalar pins. Placed freely in run engine-11 they sat at the east end beside the P and dS
+# Registers that load a tile's operand pins from a memory at the east end: each tile's register and
+# its clock gate stand in the spine this far from the tile's pins that it drives.
+set feed_offset 4.0
+# Each group: its cells' name prefix in the sequencer (the tile's number follows it), the tile pins
+# that it drives, the memories that it loads from, and for each tile that it moves the share of the
+# way from the tile's pins toward the nearer of those memories.
+# Scalar registers: placed freely in run engine-11 they sat at the east end beside the P and dS
 # memories they load from, and tile 0's scalar inputs failed by 255.4 ps after 780 ps of wire
-# (runs/engine_paths.rst); the memories' outputs have the cycle's slack to cross instead.
-set scalar_offset 4.0
-# The registers of tiles 0 and 1, at the west end, stand this share of the way from their tile's pins
-# toward the nearer of the P and dS memories at the east end. At their pins in run engine-14 the P
-# memory's read into tile 0's register read -246.1 ps on global-route parasitics over about 600 um.
-set scalar_toward_memory {0 0.5 1 0.5 2 0 3 0 4 0 5 0 6 0 7 0}
-set scalar_memories {u_sram_p/u_macro u_sram_ds/u_macro}
+# (runs/engine_paths.rst); the memories' outputs have the cycle's slack to cross instead. At their
+# pins in run engine-14 the P memory's read into tile 0's register read -246.1 ps on global-route
+# parasitics over about 600 um, so the registers of tiles 0 and 1 stand half way. In run engine-23
+# tiles 2 and 3 missed the same way at their pins (-215.6 ps and -44.5 ps, seven and six wire
+# buffers from the P memory; the reset copy into tile 2's scalar gate -51.9 ps), while the register
+# to tile 0's pins, half way, had +297.2 ps: tiles 2 and 3 stand half way too.
+# Preload registers: in run engine-23 the dK memory's read through the preload select into tile 0's
+# preload registers, which the placer put beside its pins, read -104.4 ps over about 480 um (32 endpoints, five wire buffers);
+# the preload pins take the same input budget as the scalar pins. The other tiles' preload registers
+# met and stay where the placer puts them.
+# Gates in front of a register moved toward the memories that move with it (see global_place.tcl)
+set feed_cone_depth 4
+set feed_groups {
+  scalar {
+    cells u_sequencer/u_pds/g_scalar
+    pins sc_data*
+    memories {u_sram_p/u_macro u_sram_ds/u_macro}
+    toward {0 0.5 1 0.5 2 0.5 3 0.5 4 0 5 0 6 0 7 0}
+  }
+  preload {
+    cells u_sequencer/u_acc/g_preload
+    pins preload*
+    memories {u_sram_dk0/u_macro u_sram_dk1/u_macro u_sram_dv0/u_macro u_sram_dv1/u_macro}
+    toward {0 0.5}
+  }
+}
 
 # Power grid: rails, straps over the logic, links over the tiles and the mesh
 set rail_width 0.018
