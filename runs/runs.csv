@@ -75,3 +75,5 @@ engine-24,engine,d5145fd (flow of f1a6634 with the feed-register groups: tiles 2
 engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,place,6.2,0.0,19.8,,,15285.9,92265,"3 threads from engine-23's scan database; 32 cells with each scalar register of tiles 0 to 3 and 96 with tile 0's preload registers; runs/engine_20.rst"
 engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,clock tree,-54.8,-1259.3,2.5,,,17179.7,107196,"registers 367.9-644.8 ps (mean 579.3), memories 544.1-563.2, tile pins 367.9-381.1 ps on placement parasitics"
 engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,global route,-160.6,-14433.3,-38.9,1068,,,,"overflow 1068 (M3 650, M6 286, M4 72, M2 46); tiles 2 and 3's scalar registers and tile 0's preload registers met or within 41.8 ps; worst: acc_out_ready into the accumulator's head gate (-160.6) and acc_out_data (193 endpoints), reset copy g_logic[21] into the merge tree's gate copies (-153.3), tiles 4 and 5's scalar registers (-134.8); no detailed routing"
+tile-16,tile,1737518 (flow of 3b29f5f),route,-31.6,-550.7,-19.6,0,0,8139.6,58396,"routing stage from tile-16's clock stage, 12 threads with jemalloc (peak 18.4 GB), 3 h 42 min; ten passes (21243 6715 5657 593 161 87 7 6 6 0 markers), no antenna violations; FF setup +157.1 ps; hold -12.6 ps at SS and -19.6 ps at FF (scan_in[0] into reset_n_registered/SI); insertion 217.0 ps mean (191.3-247.2), skew 55.9 ps; wire length 341368 um; final: 59913 cells and 152771 fillers, GDS 101.3 MB; runs/tile_clock_study.rst"
+tile-16,tile,1737518 (flow of 3b29f5f),sign-off (full),-31.6,-557.2,-14.6,0,0,8139.6,58396,"whole sign-off run before any ECO (-j 8, 30 minutes): SIGNOFF FAIL on the stale pending row tile:clocks (removed; clocks pass), open slack (setup -31.6 ps SS at 44 endpoints; hold -14.6 ps FF at 2 endpoints, scan_in[0]) and electrical (slew at 79 pins at SS, worst 466.3 ps); 23 checks passed; runs/excerpts/tile_16_signoff.txt"

@@ -4,15 +4,15 @@ tile,bench_products_per_cycle,128
 tile,bench_steady_from_ns,6217.11
 tile,bench_steady_to_ns,20179.3
 tile,bench_step_cycles,5120
-tile,cell_area_um2,8560.5
+tile,cell_area_um2,8139.56
 tile,core_area_um2,12399.1
 tile,die_area_um2,12645.8
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.009001
+tile,hold_slack_ns,-0.014624
 tile,period_ns,0.909
-tile,power_mw,20.1701
-tile,setup_slack_ns,-0.181138
+tile,power_mw,20.2815
+tile,setup_slack_ns,-0.031621
 tile,synth_cells,52962
 tile,timed_endpoints,27462
-tile,wire_length_um,376349
+tile,wire_length_um,341369

@@ -352,3 +352,77 @@ so a margin of 20 ps puts most links under it (5,168 endpoints in
 tile-18), and links across leaves need more. Ordering the
 chains by the built tree's leaves, after the clock tree, would leave few
 links across leaves; it has not been tried.
+
+Run tile-16 routed
+~~~~~~~~~~~~~~~~~~
+
+Tile-16's clock stage through the routing stage (``make tile-route``, 12
+threads, jemalloc; the earlier stages held with ``-o``, since the
+committed settings, chains and backend files differ in content from the
+versions that built them, the hold margin of 10 ps being the one
+difference that the routing stage reads), then ``tile-final`` from the
+routed database (``TILE_FINAL_FROM=route``, no ECO), the views and the
+picture. The stage took 3 hours 42 minutes with a peak of 18.4 GB. Ten
+router passes left 21,243, 6,715, 5,657, 593, 161, 87, 7, 6, 6 and no
+markers; the first three took 27, 42 and 38 minutes, and pass 6, which
+took the 87 markers to 7, 27 minutes. No antenna violation. Slow corner
+unless named, extracted parasitics, in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-13
+     - tile-16
+   * - routing stage's global route: setup SS / hold FF
+     - -52.0 ps / +16.5 ps
+     - -10.0 ps / +0.2 ps
+   * - routed: setup SS (TNS) / FF
+     - -79.8 ps (-2.12 ns) / +129.3 ps
+     - -31.6 ps (-0.55 ns) / +157.1 ps
+   * - routed: hold SS / FF
+     - +35.7 ps / +13.3 ps
+     - -12.6 ps / -19.6 ps (TNS -20.2 ps)
+   * - routed: insertion min / max / mean, skew
+     - 194.6 / 253.0 / 219.6 ps, 58.4 ps
+     - 191.3 / 247.2 / 217.0 ps, 55.9 ps
+   * - cells, cell area, utilization
+     - 63,382, 8,648.4 um2, 69.7%
+     - 58,396, 8,139.6 um2, 65.6%
+   * - detailed-route wire length
+     - not recorded
+     - 341,368 um
+
+The setup miss is the column buffer into the dot path again
+(``g_half[0].g_entry[30].entry[5]`` into ``u_dot/product_1[156]``,
+-31.6 ps; ``quad_maximum_1[8]`` -31.5 ps), as on the global route; the
+routed figure is 21.6 ps under the global route's, as tile-13's was
+27.8 ps under its own. The hold misses are two endpoints: ``scan_in[0]``
+into ``reset_n_registered``'s scan input (-19.6 ps at FF, -12.6 ps at SS),
+a port path into the latest-clocked flop of the tile (256.1 ps at SS,
+against the mean 217.0 ps), and a column-buffer entry into lane 7's
+select (-0.5 ps at FF). The final stage wrote 59,913 cells with 152,771
+filler cells and a 101.3 MB GDS; the picture is ``doc/tile_final.png``.
+
+Whole sign-off of run tile-16 routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tile.toml --record -j 8`` on the final database and
+GDS from the routed tile, before any ECO (30 minutes; excerpt in
+``runs/excerpts/tile_16_signoff.txt``): SIGNOFF FAIL, 23 checks passed,
+slack and electrical open, and clocks failed only on its pending row,
+which now has nothing under it (the port-register skew and clock slew of
+run tile-11 are gone with the ICGx2 gates and the BUFx16f tree), so the row
+is removed. Against tile-11's run of 2026-12-22:
+
+- Slack: setup -31.6 ps at SS (44 endpoints, 0.56 ns in all; tile-11
+  -181.1 ps at 108), met at TT and FF; hold -14.6 ps at FF (-9.6 ps TT,
+  -7.2 ps SS) from ``scan_in[0]`` into ``reset_n_registered``'s scan input,
+  in the func and shift modes, at 2 endpoints (tile-11 met hold).
+- Electrical: slew over 320 ps at 79 pins at SS, 38 at TT and 56 at FF,
+  worst 466.3 ps at ``u_column_buffer/place3497/A`` (tile-11: 226 pins,
+  worst 516.4 ps). No capacitance or fanout miss.
+- Power 20.28 mW, wire length 341,369 um, cell area 8,139.56 um2
+  (``runs/signoff.csv``).
+- DRC passed on the 36 windows that the deck drew of 140; LVS, routing,
+  equivalence, gate-level simulation, mutants, IR and the rest passed.

@@ -12,6 +12,9 @@ register block.
 ![Engine after placement, run engine-20 (`make engine-picture`): cell density over the tiles (large
 blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
+![Tile routed, run tile-16 (`make tile-picture`, from the final database before any ECO): cell
+density over the 138 x 92 um tile](doc/tile_final.png)
+
 ## Status
 
 Each figure names the run or check that made it (`runs/runs.csv`, with a
@@ -30,8 +33,8 @@ abstract in the floorplan and tile views from its clock stage
 (`runs/engine_14.rst`); run engine-20 is the first on the routed tile's
 abstract and views, and has the L/D memory in the south band between
 columns 1 and 2 (commit 3341a3b, `runs/engine_20.rst`). No level is signed
-off: the routed tile of run tile-11 has its GDS, views and a whole sign-off
-verdict with slack, clocks and electrical open; the engine (run engine-10,
+off: the routed tile of run tile-16 has its GDS, views and a whole sign-off
+verdict with slack and electrical open; the engine (run engine-10,
 frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
@@ -40,8 +43,10 @@ last changed it. CI passed on a clean clone of ebf4956 (29.9 minutes;
 6b337a2 31.2 minutes); later commits change records and this page. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
-reads as tile-11 and engine-20 did), and no routed tile or engine exists
-on the present machine.
+reads as tile-11 and engine-20 did). Run tile-16 (the clock stage with a
+10 ps hold margin, commit 3b29f5f's flow) is routed clean on this machine
+and has the tile's latest whole sign-off verdict (2026-12-23); runs
+engine-24 and engine-25 try the feed registers' places (commit 27484ed).
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Five changes since. Commit fde0dce
@@ -70,8 +75,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps | runs engine-10 to engine-23 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
-| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since), not routed | runs tile-6, tile-11, tile-13 and tile-16 |
+| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-25 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since); tile-16 routed clean: -31.6 ps (TNS -0.55 ns) at SS, +157.1 ps at FF, hold -19.6 ps at FF in the flow, extracted, before any ECO; its whole sign-off run reads -31.6 ps at SS (met at TT and FF) and hold -14.6 ps at FF | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
@@ -85,13 +90,13 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | SLVT share | at most 28% | tile 19.3%; engine 20.1% routed (engine-11 21.2% after its tree) | runs tile-6, engine-10 and engine-11 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
-| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted | runs tile-6, tile-11 and tile-13 |
+| Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted; run tile-16 routed, extracted: 217.0 ps and 55.9 ps | runs tile-6, tile-11, tile-13 and tile-16 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141 | runs engine-10 to engine-23; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068 | runs engine-10 to engine-25; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
-| Full sign-off, tile | SIGNOFF PASS | run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
@@ -203,7 +208,17 @@ are estimates.
   views: -54.8 ps after its tree as engine-22, and on global-route
   parasitics -215.6 ps (TNS -9.99 ns), hold -18.8 ps at FF and overflow
   1,141, with the P memory into tile 2's scalar register and a merge-tree
-  adder's net through six wire buffers of 64 to 133 ps the worst. No
+  adder's net through six wire buffers of 64 to 133 ps the worst. Run
+  engine-25 moves tiles 2 and 3's scalar registers and tile 0's preload
+  registers half way toward their memories, with the gates in front of
+  them (commit 27484ed): those paths meet or miss by 41.8 ps, and the
+  global route reads -160.6 ps (TNS -14.4 ns), hold -38.9 ps at FF and
+  overflow 1,068, now led by cross-die control paths (the result
+  arbiter's `acc_out_ready` into the accumulator's read logic and back,
+  -160.6 ps at 194 endpoints; one reset copy into the merge tree's gate
+  copies 600 um east, -153.3 ps) and tiles 4 and 5's scalar registers
+  (-134.8 ps, a detour in the spine). These need the logic's place or a
+  register stage (an RTL change with this report as its reason). No
   detailed routing on these: timing is not near met.
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
@@ -242,45 +257,38 @@ are estimates.
   306 to 353 ps. The tile's tree (the plan's budget is 200 ps; trials
   reach 215.5 ps mean with ICGx2 gates and a BUFx16f tree,
   `runs/tile_clock_study.rst`) and a faster trunk both have to give.
-- The tile's timing, clocks and slew (run tile-11, routed clean in 13
-  passes and 5 hours 8 minutes from its clock stage with the settings'
-  bound of 64 passes, 12 threads and jemalloc, peak 19.5 GB): its whole
-  sign-off run reads -181.1 ps setup at SS (108 endpoints, TNS -5.01 ns;
-  -79.8 ps at TT and -22.0 ps at FF, the port input `in_valid` into the
-  broadcast gate), hold +9.0 ps, port-register skew 47.4 ps against
-  45.5 ps and clock slew 98.7 ps against 60 ps at TT (both at
-  `select_row_half`), and 226 slew misses over 320 ps at SS (up to
-  516.4 ps in the column buffer). The worst path starts at a source
-  register (`own_q[52]`) driving 32 fF at 425 ps of slew, a wire that
-  routing made longer than the clock stage's estimate (-31.6 ps there).
-  Run tile-13 takes the tile's clock stage again with ICGx2 gates and a
-  BUFx16f tree (`runs/tile_clock_study.rst`): -14.7 ps setup on
-  global-route parasitics after repair (tile-11 -31.6 ps) and 228.6 ps
-  mean insertion. Routed clean (no ECO), it reads -79.8 ps at SS (TNS
-  -2.12 ns), +129.3 ps at FF and hold +13.3 ps at FF in the flow, with
-  219.6 ps mean insertion and 58.4 ps skew; its whole sign-off run did
-  not finish (lvs, equiv, bench, parasitics, corners and coverage had
-  passed; slack was open at -79.8 ps and electrical at 201 slew pins at
-  SS), and its database went with the replaced machine, so it has no
-  verdict. Legalizing about 5,300 hold buffers (the scan links' SI pins)
-  after the clock stage's last setup repair costs 37 ps (tile-13) to
-  112 ps (tile-11) between that repair and the routing stage's global
-  route. Of the trials from the same placement (`runs/tile_clock_study.rst`):
-  repairing hold to that margin before the global route (tile-14) read
-  -65.9 ps; a delay cell in every scan link at stitching (tile-15) left
-  2,441 hold buffers to the repair and a global route that did not
-  converge; a 10 ps hold margin on the stage's global route (tile-16, the
-  flow's setting since) took 336 hold buffers and reads -10.0 ps (TNS
-  -0.02 ns) on the routing stage's global route, with hold +0.2 ps at FF
-  and 23 slew pins over 320 ps at SS on a fresh global route; a 20 ps
-  margin took about 4,700 and read -50.1 ps (tile-18), -60.3 ps with a
-  20% slew margin (tile-17); the 10 ps margin with that slew margin
-  (tile-19) read -26.0 ps and -3.8 ps hold at FF, but left one slew pin
-  over 320 ps on a fresh global route. Tile-16's clock stage has not been routed: routing takes
-  about five hours, more than this machine's sessions leave after the
-  stages before it (its routing stage's first router pass left 27,476
-  markers in 30 minutes, against tile-13's 31,929, and was stopped in the
-  second), and its hold at FF may end a few ps short after routing.
+- The tile's timing and slew. Run tile-16 (the clock stage with a 10 ps
+  hold margin on its global route, 336 hold buffers) routed clean in ten
+  passes and 3 hours 42 minutes at 12 threads (peak 18.4 GB). Its whole
+  sign-off run, before any ECO, reads setup -31.6 ps at SS (44 endpoints,
+  TNS 0.56 ns; met at TT and FF), hold -14.6 ps at FF at 2 endpoints
+  (`scan_in[0]` into `reset_n_registered`'s scan input, the tile's
+  latest-clocked flop, in the func and shift modes) and 79 slew pins over
+  320 ps at SS (worst 466.3 ps in the column buffer); the clocks check
+  passes now (ICGx2 gates, BUFx16f tree), and the insertion is 217.0 ps
+  mean with 55.9 ps skew, extracted. The worst setup path is the column
+  buffer into the dot path, whose two clocks differ by about 52 ps (the
+  gated branch against the free one). Before it, run tile-11 read
+  -181.1 ps at SS in its whole sign-off run, with clocks and 226 slew pins
+  open, and run tile-13 -79.8 ps in the flow (no verdict; its database
+  went with the replaced machine). Legalizing about 5,300 hold buffers
+  (the scan links' SI pins) after the clock stage's last setup repair cost
+  37 ps (tile-13) to 112 ps (tile-11) between that repair and the routing
+  stage's global route. Of the trials from the same placement
+  (`runs/tile_clock_study.rst`): repairing hold to that margin before the
+  global route (tile-14) read -65.9 ps; a delay cell in every scan link at
+  stitching (tile-15) left 2,441 hold buffers to the repair and a global
+  route that did not converge; the 10 ps margin (tile-16) took 336 hold
+  buffers and read -10.0 ps on the routing stage's global route; a 20 ps
+  margin took about 4,700 and read -50.1 ps (tile-18), -60.3 ps with a 20%
+  slew margin (tile-17); the 10 ps margin with that slew margin (tile-19)
+  read -26.0 ps and -3.8 ps hold at FF, but left one slew pin
+  over 320 ps on a fresh global route. The ECO round on tile-16's routed
+  database (`make tile-eco`) repaired setup to +20.1 ps (20 ps margin) and
+  hold to +10.0 ps (293 hold buffers, 308 cells added, 33 resized) before
+  routing its changes, and then routed 3,814 nets again (the changed ones
+  and their neighbours'); its first router pass had passed half the tile
+  after 23 minutes with 6,095 markers, and the run ended with the session.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
@@ -294,8 +302,12 @@ are estimates.
   round that costs a whole routing (about five hours) is the open point;
   runs tile-7 to tile-10 of the same stage on run tile-6 were stopped or
   failed (`runs/runs.csv`).
-- The tile's stage-slack table (`make stage-slack-tile`, on run tile-11
-  routed, extracted, before any ECO) spreads 285.5 ps against 90 ps over
+- The tile's stage-slack table (`make stage-slack-tile`) on run tile-16
+  routed, extracted, before any ECO spreads 138.4 ps against 90 ps over
+  stages 1 to 13: stage 1 (`u_dot/product_1`, the column-buffer path
+  above) at -31.6 ps, the others from +28.7 ps (stage 10) to +106.8 ps
+  (stage 8) (`runs/excerpts/tile_16_stages.txt`). On run tile-11 it
+  spread 285.5 ps against 90 ps over
   stages 1 to 13: stage 1, the dot path's `product_1`, at -181.1 ps (the
   routed `own_q[52]` wire above) and stage 8 at +104.4 ps. Stage 0, the
   selects from the ports, reads +30.1 ps with the select lookahead of
