@@ -426,3 +426,22 @@ is removed. Against tile-11's run of 2026-12-22:
   (``runs/signoff.csv``).
 - DRC passed on the 36 windows that the deck drew of 140; LVS, routing,
   equivalence, gate-level simulation, mutants, IR and the rest passed.
+  Two more draws of the DRC windows (``--only drc --seed 2`` and
+  ``--seed 3``, 36 windows each, 18 minutes each at ``-j 3``) passed too;
+  the draws may share windows, so they cover at most 108 of the 140.
+
+The ECO stage on tile-16's routed database (``make tile-eco``, 6 threads,
+beside the sign-off run) extracted the tile, added three taps for far
+clock sinks (one of them, wrongly, on a scan-enable net: its search took a
+repair buffer of the clock buffer's cell, ``place4442``, for a leaf and
+its 8 flops' SE pins for clock sinks; the search now takes CLK pins only,
+which a script on the routed database confirmed leaves the two true taps,
+and the stage has not run since), repaired 14 slew nets (12 buffers), setup from -31.6 ps to
++20.1 ps with its 20 ps margin (92 cells resized, 2 pin swaps) and hold to
++10.0 ps (293 hold buffers; 295 endpoints under the 10 ps margin): 308
+cells added, 33 resized, 34 swapped in Vt. It then dropped the wires of
+3,814 nets (the changed cells' and their neighbours') and routed in
+detail; the router's first pass had covered half the tile after 23
+minutes with 6,095 markers, as run tile-12's ECO did on tile-11 (a whole
+new routing of the tile), and the stage was stopped 44 minutes in, since
+it could not end within the session. No database.

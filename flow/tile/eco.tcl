@@ -149,6 +149,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$leaf getITerms] {
     set sink [$iterm getInst]
     if {![$iterm isInputSignal] || ![[$sink getMaster] isSequential]} continue
+    # Clock pins only: repair_design uses the clock buffer's cell too, and on run tile-16 one of its
+    # buffers (place4442) drives the scan enables of 8 flops over 60 um, which this search took for a
+    # leaf and tapped
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
     lassign [$sink getLocation] x y
     if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) > $far_limit} {
       dict lappend far_sinks $inst $iterm

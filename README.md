@@ -95,7 +95,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068 | runs engine-10 to engine-25; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Routing, DRC, LVS, hold after routing | clean | tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
@@ -288,7 +288,8 @@ are estimates.
   hold to +10.0 ps (293 hold buffers, 308 cells added, 33 resized) before
   routing its changes, and then routed 3,814 nets again (the changed ones
   and their neighbours'); its first router pass had passed half the tile
-  after 23 minutes with 6,095 markers, and the run ended with the session.
+  after 23 minutes with 6,095 markers, and the stage was stopped 44
+  minutes in, since its routing could not end within the session.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
