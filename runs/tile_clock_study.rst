@@ -445,3 +445,20 @@ detail; the router's first pass had covered half the tile after 23
 minutes with 6,095 markers, as run tile-12's ECO did on tile-11 (a whole
 new routing of the tile), and the stage was stopped 44 minutes in, since
 it could not end within the session. No database.
+
+Why the ECO's routing costs a whole routing: a probe on tile-16's routed
+database (a script outside the flow, 6 threads): the wires of 10
+two-pin nets dropped, nothing else changed, then ``detailed_route
+-droute_end_iter 1``. The database holds wires on 58,620 of its 58,631
+signal nets. Pin access took 4 minutes 53 seconds for the whole tile;
+track assignment again took 254,340 vertical and 181,896 horizontal wires
+(the ECO run: 256,066 and 183,312; so it assigns every net, not the 10);
+and the router's first pass had covered 40% of the tile after 14 minutes
+24 seconds, with 390 markers from 30% on, the pace of a fresh first pass
+(27 minutes for the whole tile in the routing stage). The probe was
+stopped there. So the router, as installed and called here, takes a
+routed tile with a few dropped nets as a fresh routing in its first pass,
+whatever the ECO changes; an ECO round has to route in some other way
+(the router's single-step mode with a marker-only rip-up, or routing the
+changed nets before the rest is committed) or come before detailed
+routing. Not tried.

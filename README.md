@@ -39,8 +39,9 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of ebf4956 (29.9 minutes;
-6b337a2 31.2 minutes); later commits change records and this page. The machine that held the routed run
+last changed it. CI passed on a clean clone of e43fcb0 (26.8 minutes;
+ebf4956 29.9 minutes); later commits change the tile's ECO script, which
+CI does not run, records and this page. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did). Run tile-16 (the clock stage with a
@@ -289,7 +290,11 @@ are estimates.
   routing its changes, and then routed 3,814 nets again (the changed ones
   and their neighbours'); its first router pass had passed half the tile
   after 23 minutes with 6,095 markers, and the stage was stopped 44
-  minutes in, since its routing could not end within the session.
+  minutes in, since its routing could not end within the session. A probe
+  that dropped the wires of only 10 nets showed the same: the router
+  assigns tracks to every net and its first pass runs at a fresh routing's
+  pace (`runs/tile_clock_study.rst`), so an ECO round costs a routing
+  until it routes some other way.
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
