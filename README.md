@@ -216,7 +216,7 @@ are estimates.
   global route reads -160.6 ps (TNS -14.4 ns), hold -38.9 ps at FF and
   overflow 1,068, now led by cross-die control paths (the result
   arbiter's `acc_out_ready` into the accumulator's read logic and back,
-  -160.6 ps at 194 endpoints; one reset copy into the merge tree's gate
+  -160.6 ps, at 193 `acc_out_data` endpoints and the three head-gate enables; one reset copy into the merge tree's gate
   copies 600 um east, -153.3 ps) and tiles 4 and 5's scalar registers
   (-134.8 ps, a detour in the spine). These need the logic's place or a
   register stage (an RTL change with this report as its reason). No
