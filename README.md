@@ -128,9 +128,10 @@ are estimates.
 - The engine placed on its floorplan within the placement aim: run engine-9
   (RTL 97e789c) at +11.4 ps, run engine-11 (fde0dce) at -0.0 ps on
   placement parasitics.
-- Both levels to GDS from committed scripts: the tile (run tile-6, routed
-  with detailed routing bounded to five passes, with a full `signoff run`
-  verdict) and the engine (run engine-10: own clock tree, global routing,
+- Both levels to GDS from committed scripts: the tile (run tile-16, routed
+  clean, with a whole `signoff run` verdict; before it runs tile-11 and
+  tile-13 routed clean, and run tile-6 with detailed routing bounded to
+  five passes) and the engine (run engine-10: own clock tree, global routing,
   detailed routing bounded to one pass, fill, net names made distinct, a GDS
   with the tile's GDS in it, and sign-off verdicts on all checks but
   routing, lvs and drc).
