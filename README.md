@@ -39,9 +39,8 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of e43fcb0 (26.8 minutes;
-ebf4956 29.9 minutes); later commits change the tile's ECO script, which
-CI does not run, records and this page. The machine that held the routed run
+last changed it. CI passed on clean clones of e8abff8 (22.1 minutes) and
+e43fcb0 (26.8 minutes); later commits change this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did). Run tile-16 (the clock stage with a
