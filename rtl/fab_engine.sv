@@ -87,6 +87,7 @@ module fab_engine
   localparam int ENABLE_COPIES = 4;
 
   logic [RESET_COPIES-1:0]  compute_rst_n;
+  logic [RESET_COPIES-1:0]  compute_ahead_n;
 
   // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
   // its state means nothing until then. The flag feeds nothing but the assertions.
@@ -100,17 +101,19 @@ module fab_engine
     .LOGIC_COPIES (RESET_COPIES),
     .PORT_COPIES  (ENABLE_COPIES)
   ) u_reset_clk (
-    .clk         (clk),
-    .raw_rst_n   (rst_n),
-    .logic_rst_n (compute_rst_n),
-    .port_enable (compute_port_enable)
+    .clk           (clk),
+    .raw_rst_n     (rst_n),
+    .logic_rst_n   (compute_rst_n),
+    .logic_ahead_n (compute_ahead_n),
+    .port_enable   (compute_port_enable)
   );
 
   fab_reset_sync u_reset_hclk (
-    .clk         (hclk),
-    .raw_rst_n   (hresetn),
-    .logic_rst_n (fabric_rst_n),
-    .port_enable (fabric_port_enable)
+    .clk           (hclk),
+    .raw_rst_n     (hresetn),
+    .logic_rst_n   (fabric_rst_n),
+    .logic_ahead_n (),
+    .port_enable   (fabric_port_enable)
   );
 
   // Copy the compute reset for each tile
@@ -494,54 +497,55 @@ module fab_engine
 
   // dQ merge, staging and result-out
   fab_dq_path u_dq_path (
-    .clk            (clk),
-    .rst_n          (compute_rst_n[RESET_DQ]),
-    .tree_rst_n     (compute_rst_n[RESET_TREE]),
-    .test_mode      (test_mode),
-    .pass_start     (pass_start),
-    .merge_idle     (merge_idle),
-    .grant_error    (grant_error),
-    .return_error   (return_error),
-    .dq_stage_free  (dq_stage_free),
-    .dq_phase_start (dq_phase_start),
-    .dq_query_block (dq_query_block),
-    .dq_key_index   (dq_key_index),
-    .dq_key_number  (dq_key_number),
-    .dq_result_next (dq_result_next),
-    .tile_out_valid (tile_out_valid[0]),
-    .tile_out_phase (tile_out_phase[0]),
-    .tile_out_data  (tile_out_data),
-    .acc_out_valid  (acc_out_valid),
-    .acc_out_ready  (acc_out_ready),
-    .acc_out_data   (acc_out_data),
-    .acc_out_kind   (acc_out_kind),
-    .acc_out_last   (acc_out_last),
-    .res_valid      (res_valid_path),
-    .res_ready      (res_ready_enabled),
-    .res_data       (res_data),
-    .res_kind       (res_kind),
-    .res_last       (res_last),
-    .dqr_valid      (dqr_valid_enabled),
-    .dqr_ready      (dqr_ready_path),
-    .dqr_data       (dqr_data),
-    .dqr_last       (dqr_last),
-    .dqr_seq        (dqr_seq),
-    .sem_req_valid  (sem_req_valid_path),
-    .sem_req_ready  (sem_req_ready_enabled),
-    .sem_req_seq    (sem_req_seq),
-    .sem_gnt_valid  (sem_gnt_valid_enabled),
-    .sem_gnt_ready  (sem_gnt_ready_path),
-    .sem_gnt_seq    (sem_gnt_seq),
-    .dq0_ce         (dq0_ce),
-    .dq0_we         (dq0_we),
-    .dq0_addr       (dq0_addr),
-    .dq0_wdata      (dq0_wdata),
-    .dq0_rdata      (dq0_rdata),
-    .dq1_ce         (dq1_ce),
-    .dq1_we         (dq1_we),
-    .dq1_addr       (dq1_addr),
-    .dq1_wdata      (dq1_wdata),
-    .dq1_rdata      (dq1_rdata)
+    .clk              (clk),
+    .rst_n            (compute_rst_n[RESET_DQ]),
+    .tree_rst_n       (compute_rst_n[RESET_TREE]),
+    .tree_rst_ahead_n (compute_ahead_n[RESET_TREE]),
+    .test_mode        (test_mode),
+    .pass_start       (pass_start),
+    .merge_idle       (merge_idle),
+    .grant_error      (grant_error),
+    .return_error     (return_error),
+    .dq_stage_free    (dq_stage_free),
+    .dq_phase_start   (dq_phase_start),
+    .dq_query_block   (dq_query_block),
+    .dq_key_index     (dq_key_index),
+    .dq_key_number    (dq_key_number),
+    .dq_result_next   (dq_result_next),
+    .tile_out_valid   (tile_out_valid[0]),
+    .tile_out_phase   (tile_out_phase[0]),
+    .tile_out_data    (tile_out_data),
+    .acc_out_valid    (acc_out_valid),
+    .acc_out_ready    (acc_out_ready),
+    .acc_out_data     (acc_out_data),
+    .acc_out_kind     (acc_out_kind),
+    .acc_out_last     (acc_out_last),
+    .res_valid        (res_valid_path),
+    .res_ready        (res_ready_enabled),
+    .res_data         (res_data),
+    .res_kind         (res_kind),
+    .res_last         (res_last),
+    .dqr_valid        (dqr_valid_enabled),
+    .dqr_ready        (dqr_ready_path),
+    .dqr_data         (dqr_data),
+    .dqr_last         (dqr_last),
+    .dqr_seq          (dqr_seq),
+    .sem_req_valid    (sem_req_valid_path),
+    .sem_req_ready    (sem_req_ready_enabled),
+    .sem_req_seq      (sem_req_seq),
+    .sem_gnt_valid    (sem_gnt_valid_enabled),
+    .sem_gnt_ready    (sem_gnt_ready_path),
+    .sem_gnt_seq      (sem_gnt_seq),
+    .dq0_ce           (dq0_ce),
+    .dq0_we           (dq0_we),
+    .dq0_addr         (dq0_addr),
+    .dq0_wdata        (dq0_wdata),
+    .dq0_rdata        (dq0_rdata),
+    .dq1_ce           (dq1_ce),
+    .dq1_we           (dq1_we),
+    .dq1_addr         (dq1_addr),
+    .dq1_wdata        (dq1_wdata),
+    .dq1_rdata        (dq1_rdata)
   );
 
   // Loader write registers

@@ -8,6 +8,8 @@ module fab_reset_sync #(
   input  logic                    clk,
   input  logic                    raw_rst_n,
   output logic [LOGIC_COPIES-1:0] logic_rst_n,
+  // Each copy one cycle ahead, from its own stage ahead of it
+  output logic [LOGIC_COPIES-1:0] logic_ahead_n,
   output logic [PORT_COPIES-1:0]  port_enable
 );
 
@@ -66,6 +68,7 @@ module fab_reset_sync #(
     end
 
     assign logic_rst_n[c] = logic_q;
+    assign logic_ahead_n[c] = ahead_q;
   end
 
   // Drop the ports one cycle ahead of the logic

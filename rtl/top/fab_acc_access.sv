@@ -244,12 +244,12 @@ module fab_acc_access (
     end else begin
       head_valid <= head_take | shift | (head_valid & ~accept);
       tail_valid <= tail_take | (tail_valid & ~shift);
-      if (head_take) begin
-        head_dk <= return_dk;
-        head_last <= return_last;
-      end else if (shift) begin
-        head_dk <= tail_dk;
-        head_last <= tail_last;
+      // The tail holds a beat only behind a valid head (a_tail_behind_head), so the head loads from
+      // the tail whenever the tail is valid and from the memory otherwise: the source select takes
+      // the local tail flag, not the result arbiter's ready
+      if (head_take | shift) begin
+        head_dk <= tail_valid ? tail_dk : return_dk;
+        head_last <= tail_valid ? tail_last : return_last;
       end
       if (tail_take) begin
         tail_dk <= return_dk;
@@ -275,8 +275,11 @@ module fab_acc_access (
     .gated_clk  (tail_clk)
   );
 
+  // Select by the tail flag, as for the kind and last flags above. With the ready-driven select, the
+  // result arbiter's acc_out_ready crossed the die into this logic and back to the 256 data registers
+  // (-141.3 ps at 193 of them on run engine-25's global-route parasitics).
   always_ff @(posedge head_clk) begin
-    acc_out_data <= head_take ? return_data : tail_data;
+    acc_out_data <= tail_valid ? tail_data : return_data;
   end
 
   always_ff @(posedge tail_clk) begin
@@ -314,6 +317,11 @@ module fab_acc_access (
   a_dv_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dv_write || dv_preload) && dv_owed));
   a_dk_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dk_write || dk_preload) && dk_owed));
   a_block_end: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_block_end && (dv_owed || dk_owed || stream_active)));
+
+  // The tail never holds a beat without a head beat in front of it, and a head load takes the tail's
+  // beat exactly when it shifts
+  a_tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_valid && !head_valid));
+  a_head_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((head_take || shift) && (shift != tail_valid)));
 
   // The queue never overflows
   a_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_return && head_valid && tail_valid && !accept));

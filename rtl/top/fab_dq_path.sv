@@ -7,6 +7,7 @@ module fab_dq_path
   input  logic          rst_n,
   // A copy of rst_n, changing at the same edges, for the merge tree alone
   input  logic          tree_rst_n,
+  input  logic          tree_rst_ahead_n,
   input  logic          test_mode,
 
   // Pass control
@@ -93,6 +94,7 @@ module fab_dq_path
   fab_merge_tree u_merge_tree (
     .clk           (clk),
     .rst_n         (tree_rst_n),
+    .rst_ahead_n   (tree_rst_ahead_n),
     .test_mode     (test_mode),
     .in_valid      (tree_in_valid),
     .in_valid_next (dq_result_next),

@@ -3,6 +3,8 @@
 module fab_merge_tree (
   input  logic          clk,
   input  logic          rst_n,
+  // rst_n one cycle ahead: the reset copy's own stage ahead of it
+  input  logic          rst_ahead_n,
   input  logic          test_mode,
   input  logic          in_valid,
   input  logic          in_valid_next,
@@ -33,14 +35,22 @@ module fab_merge_tree (
   localparam int DEPTH = PAIR_LATENCY + 2 * ADD_LATENCY + 1;
   localparam int FINAL_INPUT = DEPTH - ADD_LATENCY;
 
-  logic [DEPTH:0] valid_pipe;
-  logic           tree_busy;
-  logic           tree_enable_q;
-  logic           tree_enable;
-  logic           tree_clk;
-  logic           mode_next;
-  logic           final_enable;
-  logic           final_clk;
+  // Clock gates: one for each pair adder column, one for each quad adder and its carry register, one
+  // for the final adders
+  localparam int GATE_QUAD = 4;
+  localparam int GATE_FINAL = 6;
+  localparam int GATES = 7;
+
+  logic [DEPTH:0]     valid_pipe;
+  logic               tree_busy;
+  logic               tree_enable_q;
+  logic               tree_enable;
+  logic [GATES-1:0]   gate_enable;
+  logic [3:0]         pair_clk;
+  logic [1:0]         quad_clk;
+  logic               mode_next;
+  logic               final_enable;
+  logic               final_clk;
 
   // Track results through the tree
   // Entry 0 is high with a result on in_data. It is loaded from the sequencer's announcement a cycle
@@ -59,15 +69,38 @@ module fab_merge_tree (
   assign out_valid = valid_pipe[DEPTH];
   assign tree_busy = |valid_pipe;
 
-  // Clock the adders only while a result is inside
+  // Clock the adders only while a result is inside, or in reset
   assign tree_enable = tree_enable_q | !rst_n;
 
-  fab_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (tree_enable),
-    .test_enable (test_mode),
-    .gated_clk   (tree_clk)
-  );
+  // Each gate takes the enable from a register copy of its own, which equals tree_enable in every
+  // cycle: rst_n one cycle ahead stands for the reset term. With one enable for all gates, the copies
+  // of a gate that the clock tree splits along the spine took it from the reset copy and tree_enable_q
+  // at the west end, 600 um away (-153.3 ps into a gate copy on run engine-25's global-route
+  // parasitics). Keep stops synthesis from merging the copies.
+  for (genvar g = 0; g < GATES; g++) begin : g_enable
+    (* keep = "true" *)
+    always_ff @(posedge clk) begin
+      gate_enable[g] <= !rst_ahead_n | (rst_n & (in_valid_next | (|valid_pipe[DEPTH-2:0])));
+    end
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair_gate
+    fab_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable[pair]),
+      .test_enable (test_mode),
+      .gated_clk   (pair_clk[pair])
+    );
+  end
+
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad_gate
+    fab_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable[GATE_QUAD + quad]),
+      .test_enable (test_mode),
+      .gated_clk   (quad_clk[quad])
+    );
+  end
 
   // Switch the final adders only while the tree is empty
   assign mode_next = rst_n & (tree_busy ? merge_mode : merge_select);
@@ -78,7 +111,7 @@ module fab_merge_tree (
   end
 
   // Step the final adders with the merge while it owns them
-  assign final_enable = tree_enable | (merge_mode & merge_enable);
+  assign final_enable = gate_enable[GATE_FINAL] | (merge_mode & merge_enable);
 
   fab_clock_gate u_final_gate (
     .clk         (clk),
@@ -92,7 +125,7 @@ module fab_merge_tree (
     logic [31:0] tile_value [8];
     logic [31:0] pair_sum [4];
     logic [31:0] quad_sum [2];
-    logic [31:0] quad_carry [2];
+    logic [1:0][31:0] quad_carry;
     logic [3:0]  select_running;
     logic [3:0]  select_partial;
     logic [31:0] final_a;
@@ -104,7 +137,7 @@ module fab_merge_tree (
 
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       fab_fp32_add #(.STAGES(PAIR_LATENCY)) u_add (
-        .clk (tree_clk),
+        .clk (pair_clk[pair]),
         .a   (tile_value[2*pair]),
         .b   (tile_value[2*pair+1]),
         .sum (pair_sum[pair])
@@ -113,7 +146,7 @@ module fab_merge_tree (
 
     for (genvar quad = 0; quad < 2; quad++) begin : g_quad
       fab_fp32_add #(.STAGES(ADD_LATENCY)) u_add (
-        .clk (tree_clk),
+        .clk (quad_clk[quad]),
         .a   (pair_sum[2*quad]),
         .b   (pair_sum[2*quad+1]),
         .sum (quad_sum[quad])
@@ -122,7 +155,7 @@ module fab_merge_tree (
 
     // Carry the quad sums to the final adder
     for (genvar quad = 0; quad < 2; quad++) begin : g_quad_carry
-      always_ff @(posedge tree_clk) begin
+      always_ff @(posedge quad_clk[quad]) begin
         quad_carry[quad] <= quad_sum[quad];
       end
     end
@@ -158,6 +191,7 @@ module fab_merge_tree (
 
   // Check the announcement against tile 0's output and the enable against the results inside
   a_valid_next: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) valid_pipe[0] == in_valid);
+  a_gate_enable: assert property (@(posedge clk) disable iff (!checks_on) gate_enable == {GATES{tree_enable}});
   a_tree_enable: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tree_enable_q == (in_valid | (|valid_pipe[DEPTH-1:1])));
 
   // Check that a tree result and a merge beat never share the final adders
