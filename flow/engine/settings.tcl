@@ -87,7 +87,10 @@ set feed_offset 4.0
 # parasitics over about 600 um, so the registers of tiles 0 and 1 stand half way. In run engine-23
 # tiles 2 and 3 missed the same way at their pins (-215.6 ps and -44.5 ps, seven and six wire
 # buffers from the P memory; the reset copy into tile 2's scalar gate -51.9 ps), while the register
-# to tile 0's pins, half way, had +297.2 ps: tiles 2 and 3 stand half way too.
+# to tile 0's pins, half way, had +297.2 ps: tiles 2 and 3 stand half way too. Half way from tiles 0
+# and 1 is x 405 um, on top of tiles 4 and 5's registers at their pins (x 408 um), and in run engine-25
+# tile 5's register missed by 134.8 ps through a detour in the spine there: tiles 0 and 1 stand 0.4 of
+# the way (x 346 um), between tiles 2 and 3's pins and tiles 4 and 5's.
 # Preload registers: in run engine-23 the dK memory's read through the preload select into tile 0's
 # preload registers, which the placer put beside its pins, read -104.4 ps over about 480 um (32 endpoints, five wire buffers);
 # the preload pins take the same input budget as the scalar pins. The other tiles' preload registers
@@ -99,7 +102,7 @@ set feed_groups {
     cells u_sequencer/u_pds/g_scalar
     pins sc_data*
     memories {u_sram_p/u_macro u_sram_ds/u_macro}
-    toward {0 0.5 1 0.5 2 0.5 3 0.5 4 0 5 0 6 0 7 0}
+    toward {0 0.4 1 0.4 2 0.5 3 0.5 4 0 5 0 6 0 7 0}
   }
   preload {
     cells u_sequencer/u_acc/g_preload

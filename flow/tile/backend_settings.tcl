@@ -22,6 +22,12 @@ set route_setup_margin 70
 set route_hold_margin 10
 set repair_utilization 80
 
+# Slew margin in percent of the ECO's slew repair. Its slew estimate follows the placed pins, not the routed
+# wires: on run tile-16 it found 14 slew violations where the extracted parasitics read 105. A 20% margin in
+# the clock stage's repairs left one slew pin over the limit on the routing stage's global route (run
+# tile-19) against tile-16's 23.
+set eco_slew_margin 20
+
 # Hold repair may use the HB delay cells, which the platform's *xp* pattern bars.
 # Chains of BUFx2 took 5,071 hold buffers after the tree.
 set hold_cells HB*xp67_ASAP7_75t_L

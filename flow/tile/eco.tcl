@@ -192,7 +192,7 @@ set_dont_use $flow_dont_use
 
 # Repair slew, capacitance and fanout with scan enable loads in view
 free_test_controls
-repair_design -max_utilization $repair_utilization
+repair_design -slew_margin $eco_slew_margin -max_utilization $repair_utilization
 
 # Repair functional setup with SLVT allowed
 hold_test_controls
