@@ -50,6 +50,7 @@
     "rtl/top/fab_ld_feeder.sv",
     "rtl/top/fab_loader.sv",
     "rtl/top/fab_loader_port.sv",
+    "rtl/top/fab_merge_enable.sv",
     "rtl/top/fab_merge_tree.sv",
     "rtl/top/fab_pass_ctrl.sv",
     "rtl/top/fab_pds_feeder.sv",

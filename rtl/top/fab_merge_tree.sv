@@ -76,12 +76,20 @@ module fab_merge_tree (
   // cycle: rst_n one cycle ahead stands for the reset term. With one enable for all gates, the copies
   // of a gate that the clock tree splits along the spine took it from the reset copy and tree_enable_q
   // at the west end, 600 um away (-153.3 ps into a gate copy on run engine-25's global-route
-  // parasitics). Keep stops synthesis from merging the copies.
+  // parasitics).
+  logic pipe_busy;
+
+  assign pipe_busy = |valid_pipe[DEPTH-2:0];
+
   for (genvar g = 0; g < GATES; g++) begin : g_enable
-    (* keep = "true" *)
-    always_ff @(posedge clk) begin
-      gate_enable[g] <= !rst_ahead_n | (rst_n & (in_valid_next | (|valid_pipe[DEPTH-2:0])));
-    end
+    fab_merge_enable u_copy (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .rst_ahead_n   (rst_ahead_n),
+      .in_valid_next (in_valid_next),
+      .pipe_busy     (pipe_busy),
+      .enable        (gate_enable[g])
+    );
   end
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair_gate
