@@ -89,12 +89,17 @@ set feed_offset 4.0
 # buffers from the P memory; the reset copy into tile 2's scalar gate -51.9 ps), while the register
 # to tile 0's pins, half way, had +297.2 ps: tiles 2 and 3 stand half way too. Half way from tiles 0
 # and 1 is x 405 um, on top of tiles 4 and 5's registers at their pins (x 408 um), and in run engine-25
-# tile 5's register missed by 134.8 ps through a detour in the spine there: tiles 0 and 1 stand 0.4 of
-# the way (x 346 um), between tiles 2 and 3's pins and tiles 4 and 5's.
+# tile 5's register missed by 134.8 ps through a detour in the spine there. At 0.4 of the way (x 350 um,
+# run engine-27) tile 0's register missed by 126.2 ps from the P memory 358 um away (-58.4 ps even at
+# FF), and tile 5's, at its pins 300 um away, by 81.9 ps; tiles 2 and 3's, 224 um away, met, and the
+# register to tile 0's pins had +297.2 ps over 294 um in run engine-23. So the registers stand within
+# about 225 um of the memories and at least 30 um apart in the spine: tiles 2 and 3 at 0.5 of the way
+# (x 484 um), 0 and 1 at 0.68 (x 517 um), 6 and 7 at their pins (x 557 um), 4 and 5 at 0.6 (x 588 um).
 # Preload registers: in run engine-23 the dK memory's read through the preload select into tile 0's
 # preload registers, which the placer put beside its pins, read -104.4 ps over about 480 um (32 endpoints, five wire buffers);
-# the preload pins take the same input budget as the scalar pins. The other tiles' preload registers
-# met and stay where the placer puts them.
+# the preload pins take the same input budget as the scalar pins. In run engine-27 tile 1's, beside its
+# pins, missed by 93.5 ps from the dV memory, so it stands half way too. The other tiles' preload
+# registers met and stay where the placer puts them.
 # Gates in front of a register moved toward the memories that move with it (see global_place.tcl)
 set feed_cone_depth 4
 set feed_groups {
@@ -102,13 +107,13 @@ set feed_groups {
     cells u_sequencer/u_pds/g_scalar
     pins sc_data*
     memories {u_sram_p/u_macro u_sram_ds/u_macro}
-    toward {0 0.4 1 0.4 2 0.5 3 0.5 4 0 5 0 6 0 7 0}
+    toward {0 0.68 1 0.68 2 0.5 3 0.5 4 0.6 5 0.6 6 0 7 0}
   }
   preload {
     cells u_sequencer/u_acc/g_preload
     pins preload*
     memories {u_sram_dk0/u_macro u_sram_dk1/u_macro u_sram_dv0/u_macro u_sram_dv1/u_macro}
-    toward {0 0.5}
+    toward {0 0.5 1 0.5}
   }
 }
 

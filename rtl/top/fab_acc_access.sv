@@ -228,7 +228,28 @@ module fab_acc_access (
   logic [255:0] return_data;
   logic [255:0] tail_data;
 
-  assign return_data = return_dk ? {dk1_rdata, dk0_rdata} : {dv1_rdata, dv0_rdata};
+  // Select copies, one per 32 bits of the returned beat, kept apart through synthesis. With the one
+  // return_dk register, its select tree over the 256 bits took about 400 ps of buffers into the
+  // head register (-95.5 ps at acc_out_data on run engine-27's global-route parasitics).
+  logic [7:0]   return_dk_copy;
+  logic [255:0] dk_beat;
+  logic [255:0] dv_beat;
+
+  (* keep = "true" *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_dk_copy <= 8'd0;
+    end else begin
+      return_dk_copy <= {8{read_busy_dk}};
+    end
+  end
+
+  assign dk_beat = {dk1_rdata, dk0_rdata};
+  assign dv_beat = {dv1_rdata, dv0_rdata};
+
+  for (genvar w = 0; w < 8; w++) begin : g_return
+    assign return_data[32 * w +: 32] = return_dk_copy[w] ? dk_beat[32 * w +: 32] : dv_beat[32 * w +: 32];
+  end
   assign head_take = read_return & (~head_valid | (accept & ~tail_valid));
   assign tail_take = read_return & ~head_take;
   assign shift = accept & tail_valid;
@@ -322,6 +343,9 @@ module fab_acc_access (
   // beat exactly when it shifts
   a_tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_valid && !head_valid));
   a_head_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((head_take || shift) && (shift != tail_valid)));
+
+  // Every select copy follows return_dk
+  a_return_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) return_dk_copy == {8{return_dk}});
 
   // The queue never overflows
   a_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_return && head_valid && tail_valid && !accept));
