@@ -34,3 +34,4 @@ The records below say what each run showed and what followed.
    engine_17
    engine_20
    engine_clock_study
+   engine_26

@@ -77,3 +77,9 @@ engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each move
 engine-25,engine,d5145fd (flow of engine-24 with the gates in front of each moved register moved with it); tile early abstract and tile-16's clock-stage views,global route,-160.6,-14433.3,-38.9,1068,,,,"overflow 1068 (M3 650, M6 286, M4 72, M2 46); tiles 2 and 3's scalar registers and tile 0's preload registers met or within 41.8 ps; worst: acc_out_ready into the accumulator's head gate (-160.6) and acc_out_data (193 endpoints), reset copy g_logic[21] into the merge tree's gate copies (-153.3), tiles 4 and 5's scalar registers (-134.8); no detailed routing"
 tile-16,tile,1737518 (flow of 3b29f5f),route,-31.6,-550.7,-19.6,0,0,8139.6,58396,"routing stage from tile-16's clock stage, 12 threads with jemalloc (peak 18.4 GB), 3 h 42 min; ten passes (21243 6715 5657 593 161 87 7 6 6 0 markers), no antenna violations; FF setup +157.1 ps; hold -12.6 ps at SS and -19.6 ps at FF (scan_in[0] into reset_n_registered/SI); insertion 217.0 ps mean (191.3-247.2), skew 55.9 ps; wire length 341368 um; final: 59913 cells and 152771 fillers, GDS 101.3 MB; runs/tile_clock_study.rst"
 tile-16,tile,1737518 (flow of 3b29f5f),sign-off (full),-31.6,-557.2,-14.6,0,0,8139.6,58396,"whole sign-off run before any ECO (-j 8, 30 minutes): SIGNOFF FAIL on the stale pending row tile:clocks (removed; clocks pass), open slack (setup -31.6 ps SS at 44 endpoints; hold -14.6 ps FF at 2 endpoints, scan_in[0]) and electrical (slew at 79 pins at SS, worst 466.3 ps); 23 checks passed; runs/excerpts/tile_16_signoff.txt"
+engine-26,engine,"ac70661 (the accumulator head register selected by the tail flag; one merge-tree clock gate per pair-adder column, quad adder and the final adders, each with its own enable register copy) with the flow of a2f65c0 (tiles 0 and 1's scalar registers 0.4 of the way); tile early abstract and tile-16's clock-stage views",place (stopped),-184.9,-2918.2,,,,,,"3 threads from synthesis; the place stage's first setup repair started at -292.9 ps and ended at -184.9 ps at u_merge_tree/gate_enable[3]: synthesis shared the seven enable copies' cone, placed at the tree's control at the west end, so the sequencer's announcement from the east end ran west and back east; stopped in the place stage (fixed by commit 245556d); runs/engine_26.rst"
+engine-27,engine,245556d (each enable copy a module of its own) with the flow of a2f65c0; tile early abstract and tile-16's clock-stage views,place,5.5,0.0,20.0,,,15339.7,92290,"3 threads from synthesis; first setup repair started at -156.5 ps on the scheduler's slot_phase[1] (engine-25: -206.8 ps on acc_out_data[161]); runs/engine_26.rst"
+engine-27,engine,245556d (each enable copy a module of its own) with the flow of a2f65c0; tile early abstract and tile-16's clock-stage views,clock tree,-19.6,-221.1,-17.4,,,17119.6,105108,"registers 346.4-630.5 ps (mean 559.0), memories 517.7-630.5 ps, tile pins 346.4-370.7 ps on placement parasitics; FF setup +77.3 ps"
+engine-27,engine,245556d (each enable copy a module of its own) with the flow of a2f65c0; tile early abstract and tile-16's clock-stage views,global route,-126.2,-5522.4,-45.2,1269,,,,"overflow 1269 (M5 647, M3 331, M6 222); FF setup -58.4 ps; no merge-tree gate or acc_out_ready path among the stage report's 20 worst; worst: the P and dS memories into tile 0's scalar register 0.4 of the way (-126.2 ps, the memory clock 722.5 ps against the register's 523.0 ps, 240 ps of memory read and about 430 ps of wire), return_dk into acc_out_data (-95.5 ps, about 400 ps of select buffers), tile 1's preload register from the dV memory (-93.5 ps), tile 5's scalar register at its pins (-81.9 ps), res_ready into dq_sent (-74.2 ps); hold at FF: tile 7 and the P and dS memories' address registers into those memories (-45.2 ps); runs/engine_26.rst"
+tile-16,tile,1737518 (flow of a2f65c0: ECO slew repair with a 20% margin),ECO (stopped),20.1,,10.0,,,,,"ECO stage on tile-16's routed database, 12 threads: 79 slew violations found with the margin (67 buffers), setup -31.6 to +20.1 ps, hold to +10.0 ps (293 hold buffers); 362 cells added, 38 resized, 52 swapped; 4,560 nets dropped; detailed routing stopped twice at a pin without an access point (DRT-1231): in pass 0 at source_a_0[1]/D of lane 7 (after 45 minutes) and, on the retry, in pass 1 at out_data[14]/SI (pass 0 had left 42,322 markers, fresh routing 27,476); stopped before the third attempt, no database; runs/tile_clock_study.rst"
+engine-28,engine,755595f (eight copies of return_dk written as one vector register; scalar registers within about 225 um of the memories; tile 1's preload half way); tile early abstract and tile-16's clock-stage views,global route,-245.0,-38104.1,-14.8,1640,,,,"6 threads from synthesis; place +0.8 ps, clock tree -45.4 ps (TNS -1.48 ns); the eight return_dk copies came out of synthesis as one flop (return_dk_copy[0]) and lead the 20 worst paths into acc_out_data; not the reference; runs/engine_26.rst"

@@ -462,3 +462,43 @@ whatever the ECO changes; an ECO round has to route in some other way
 (the router's single-step mode with a marker-only rip-up, or routing the
 changed nets before the rest is committed) or come before detailed
 routing. Not tried.
+
+The ECO stage again, with the far-sink fix and a slew margin
+-------------------------------------------------------------
+
+On tile-16's routed database, at 12 threads, with the far-clock-sink
+search on CLK pins only (commit 5e68c00) and a 20% slew margin in the
+ECO's slew repair (commit a2f65c0; without it the repair found 14 slew
+violations where the extracted parasitics read 105): two far-sink taps (the
+scan-enable net of the first attempt is no longer taken), 79 slew
+violations found (67 buffers), setup from -31.6 to +20.1 ps and hold to
++10.0 ps (293 hold buffers): 362 cells added, 38 resized, 52 swapped in
+Vt. The stage dropped the wires of 4,560 nets (3,749 of them on the cells
+beside the 400 changed ones).
+
+Detailed routing stopped twice with DRT-1231 (a pin without an access
+point) on cells the round had not changed:
+
+- the first attempt in its first pass, at 80% after about 45 minutes, at
+  the D pin of ``g_lane[7].u_lane_select/source_a_0[1]``;
+- the stage's retry (the 17 nets of that cell and its neighbours dropped
+  too) finished its first pass with 42,322 markers (the routing stage's
+  fresh first pass: 27,476) and stopped in its second pass, at 90%, at the
+  SI pin of ``out_data[14]``.
+
+The stage was stopped there, about 2 hours 30 minutes in, before its third
+and last attempt, which could not have ended within the session. No
+database.
+
+The router raises DRT-1231 when a pin of a net in a worker's region has no
+access point inside that region (the router's source, the worker's net
+setup). A probe outside the flow tested one explanation, that pin access
+on the changed placement moves the access point of a pin whose net keeps
+its old wires: it ran the ECO's steps to the dropped wires, ran pin access
+again and compared every signal pin's preferred access point with the
+routed database's (6 threads, about 15 minutes a run). Without padding 53
+pins had moved access points and with the new and resized cells padded by
+one site 65, all of them on nets whose wires the stage drops; none on a
+net that keeps its wires. So that is not the cause, and the cause was not
+found. A first-pass marker count above a fresh routing's also shows that
+this stage's routing costs more than a routing from the clock stage.

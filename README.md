@@ -39,17 +39,21 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on clean clones of e8abff8 (22.1 minutes) and
-e43fcb0 (26.8 minutes); later commits change this page only. The machine that held the routed run
+last changed it. CI passed on a clean clone of 755595f (33.0 minutes); later commits change
+records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did). Run tile-16 (the clock stage with a
 10 ps hold margin, commit 3b29f5f's flow) is routed clean on this machine
 and has the tile's latest whole sign-off verdict (2026-12-23); runs
-engine-24 and engine-25 try the feed registers' places (commit 27484ed).
+engine-24 and engine-25 try the feed registers' places (commit 27484ed). Runs engine-26 to engine-28 try the RTL
+changes for cross-die control paths (`runs/engine_26.rst`): engine-27
+(commit 245556d) reads -126.2 ps (TNS -5.52 ns) on global-route
+parasitics against engine-25's -160.6 ps; engine-28's select copies were
+merged by synthesis into one flop, and it reads -245.0 ps.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
-report, a review or a failing test. Five changes since. Commit fde0dce
+report, a review or a failing test. Eight changes since. Commit fde0dce
 takes the merge tree's clock-gate enable from a register (the clock-tree
 report of run engine-10, whose worst path it was, and flat timing's worst
 path, -384.4 ps). Commit 8ba30d6 gives the merge tree's pair adders four
@@ -69,7 +73,18 @@ Commit d5145fd gives each compute reset copy a register of its own ahead
 of it in place of the synchronizer's one shared stage, since run engine-15
 after its clock tree missed by 34.2 ps from that stage into copies 6 and
 19 across the die (`runs/engine_14.rst`); the copies still change at the
-same edge, so the interface's reset edges hold.
+same edge, so the interface's reset edges hold. Commit ac70661 has the
+accumulator's head register choose its source by the tail flag in place of
+the result arbiter's ready, and gives the merge tree a clock gate for each
+pair-adder column, each quad adder and the final adders, each enabled by a
+register copy equal to the old enable in every cycle, since run engine-25's
+global route missed by 160.6 ps from `acc_out_ready` across the die into
+the head gate and by 153.3 ps from the west end into a gate copy 600 um
+east; commit 245556d makes each enable copy a module of its own, since the
+place stage of run engine-26 shared their cone at the west end (-292.9 ps);
+commit 755595f gives the accumulator eight copies of the returned
+beat's select, since run engine-27's global route missed by 95.5 ps through
+its 256-bit tree (`runs/engine_26.rst`).
 Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 
 | Target (specification) | Limit | Measured | Source |
@@ -110,8 +125,8 @@ are estimates.
 - Murphi models of the semaphore and dQ staging order (`make model`).
 - Bit-exact reference model in Python with its tests and vector generator.
 - Full-size RTL of every unit, with the memories behind wrappers; RTL
-  freeze at commit 97e789c, and one change since with its reason (commit
-  fde0dce, the merge tree's gate enable from a register).
+  freeze at commit 97e789c, and the changes since with their reasons (see
+  Status).
 - The engine's self-checking testbench, written from the specification:
   twelve runs, all passing, with the workload at 128 products per cycle.
   Mutants at both levels are over their bars; the survivors are listed under
@@ -294,7 +309,17 @@ are estimates.
   that dropped the wires of only 10 nets showed the same: the router
   assigns tracks to every net and its first pass runs at a fresh routing's
   pace (`runs/tile_clock_study.rst`), so an ECO round costs a routing
-  until it routes some other way.
+  until it routes some other way. Run again with the far-sink fix and a
+  20% margin in its slew repair (commit a2f65c0, 12 threads), the ECO's
+  repair found 79 slew violations (67 buffers) and again reached +20.1 ps
+  setup and +10.0 ps hold (362 cells added, 38 resized); its detailed
+  routing then stopped twice at a pin without an access point (DRT-1231)
+  on cells the round had not changed, in its first pass and, on the
+  retry, in its second, after a first pass that left 42,322 markers
+  against a fresh routing's 27,476. It was stopped before its last
+  attempt, with no database. A probe ruled out one cause (pin access on
+  the changed placement moving the access point of a pin whose net keeps
+  its wires); the cause was not found (`runs/tile_clock_study.rst`).
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
