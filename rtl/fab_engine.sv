@@ -173,6 +173,7 @@ module fab_engine
   logic [31:0] cfg_scale;
   logic        seq_done;
   logic        merge_idle;
+  logic        acc_last_held;
   logic        step_done;
   logic        grant_error;
   logic        return_error;
@@ -296,8 +297,11 @@ module fab_engine
   logic [7:0][127:0] tile_out_data;
 
   // AHB-Lite registers
+  // The block also takes the raw hresetn, which clears its address-phase
+  // capture while the bus is in reset.
   fab_ahb_regs u_ahb_regs (
     .hclk                 (hclk),
+    .hresetn              (hresetn),
     .logic_rst_n          (fabric_rst_n),
     .port_enable          (fabric_port_enable),
     .test_mode            (test_mode),
@@ -344,6 +348,7 @@ module fab_engine
     .cfg_scale            (cfg_scale),
     .seq_done             (seq_done),
     .merge_idle           (merge_idle),
+    .acc_last_held        (acc_last_held),
     .step_done            (step_done),
     .grant_error          (grant_error),
     .return_error         (return_error),
@@ -520,6 +525,7 @@ module fab_engine
     .acc_out_data     (acc_out_data),
     .acc_out_kind     (acc_out_kind),
     .acc_out_last     (acc_out_last),
+    .acc_last_held    (acc_last_held),
     .res_valid        (res_valid_path),
     .res_ready        (res_ready_enabled),
     .res_data         (res_data),

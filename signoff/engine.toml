@@ -70,6 +70,12 @@ to = ["u_reset_hclk.stage1"]
 reason = "the fabric reset passes through the two-flop reset synchronizer of hclk"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.phase_valid", "u_ahb_regs.error_second"]
+reason = "the raw fabric reset clears the address-phase capture and the second cycle of an ERROR response at every hclk edge at which it is low, so that hreadyout is high and hresp OKAY through the bus reset; masters drive IDLE in reset, so the next state of both flops is 0 on either side of the release, and a flop caught by the assertion is cleared again at the next edge (bench +test=power_up_capture)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_clk.stage1"]

@@ -41,7 +41,7 @@ module fab_acc_access (
   output logic [1:0]       acc_out_kind,
   output logic             acc_out_last,
 
-  // Blocks not yet sent
+  // Blocks not yet passed to the result arbiter
   output logic             dv_owed,
   output logic             dk_owed
 );
@@ -311,7 +311,7 @@ module fab_acc_access (
   assign acc_out_kind = head_dk ? RES_DK : RES_DV;
   assign acc_out_last = head_last;
 
-  // Blocks owed to result-out
+  // Blocks owed to the result arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dv_owed <= 1'b0;
@@ -334,7 +334,7 @@ module fab_acc_access (
   a_dv_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(dv_write && dv_preload));
   a_dk_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(dk_write && dk_preload));
 
-  // Unsent blocks are never overwritten or reused
+  // Owed blocks are never overwritten or reused
   a_dv_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dv_write || dv_preload) && dv_owed));
   a_dk_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dk_write || dk_preload) && dk_owed));
   a_block_end: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_block_end && (dv_owed || dk_owed || stream_active)));

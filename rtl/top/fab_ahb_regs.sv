@@ -2,6 +2,8 @@
 
 module fab_ahb_regs (
   input  logic hclk,
+  // The raw fabric reset, for the address-phase capture and the ERROR response alone
+  input  logic hresetn,
   input  logic logic_rst_n,
   input  logic port_enable,
   input  logic test_mode,
@@ -179,11 +181,22 @@ module fab_ahb_regs (
   assign config_clear = (link_state != LINK_DONE) & (!echo_sync | compute_reset);
 
   // Capture the address phase
-  // These flops have no reset, so an address phase that completes while
-  // the block is still in reset is kept and served once it leaves reset.
+  // The valid flag clears at every edge at which the raw hresetn is low,
+  // when no master can have an address phase in progress. It does not wait
+  // for the block's own reset, which ends several edges after hresetn rises,
+  // so an address phase that completes after hresetn rises is kept and
+  // served once the block leaves reset.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      phase_valid <= 1'b0;
+    end else if (hready) begin
+      phase_valid <= hsel && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
+    end
+  end
+
+  // Keep the rest of the phase, which matters only while the flag is set
   always_ff @(posedge hclk) begin
     if (hready) begin
-      phase_valid <= hsel && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
       phase_write <= hwrite;
       phase_address <= haddr;
       phase_size <= hsize;
@@ -228,8 +241,10 @@ module fab_ahb_regs (
   assign hresp = error_second | error_first;
   assign hrdata = read_ok ? read_data : '0;
 
+  // Clear the second ERROR cycle on the raw reset as well, so that hresp is
+  // OKAY from the second edge at which hresetn is low.
   always_ff @(posedge hclk) begin
-    if (!logic_rst_n) begin
+    if (!hresetn || !logic_rst_n) begin
       error_second <= 1'b0;
     end else begin
       error_second <= error_first;

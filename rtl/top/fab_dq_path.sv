@@ -35,6 +35,7 @@ module fab_dq_path
   input  logic [255:0]  acc_out_data,
   input  logic [1:0]    acc_out_kind,
   input  logic          acc_out_last,
+  output logic          acc_last_held,
 
   // Result-out
   output logic          res_valid,
@@ -176,6 +177,7 @@ module fab_dq_path
     .acc_out_data  (acc_out_data),
     .acc_out_kind  (acc_out_kind),
     .acc_out_last  (acc_out_last),
+    .acc_last_held (acc_last_held),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),

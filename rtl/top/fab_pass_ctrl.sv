@@ -21,6 +21,7 @@ module fab_pass_ctrl (
   output logic [31:0] cfg_scale,
   input  logic seq_done,
   input  logic merge_idle,
+  input  logic acc_last_held,
 
   // Events
   input  logic step_done,
@@ -97,12 +98,12 @@ module fab_pass_ctrl (
 
       pass_start <= capture;
 
-      // End the pass on the sequencer's done
+      // End the pass once its last result beat has left on result-out
       // The done level of the previous pass is still up in the cycle of
       // pass_start, so it is ignored there.
       if (capture) begin
         pass_active <= 1'b1;
-      end else if (!pass_start && seq_done && merge_idle) begin
+      end else if (!pass_start && seq_done && merge_idle && !acc_last_held) begin
         pass_active <= 1'b0;
       end
 

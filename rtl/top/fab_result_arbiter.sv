@@ -20,6 +20,7 @@ module fab_result_arbiter
   input  logic [255:0] acc_out_data,
   input  logic [1:0]   acc_out_kind,
   input  logic         acc_out_last,
+  output logic         acc_last_held,
 
   // Result-out
   output logic         res_valid,
@@ -28,6 +29,11 @@ module fab_result_arbiter
   output logic [1:0]   res_kind,
   output logic         res_last
 );
+
+  // The assertions judge this unit only once a reset has reached it: from a random or all-ones start,
+  // its state means nothing until then. The flag feeds nothing but the assertions.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
   typedef enum logic [1:0] {
     OWNER_NONE = 2'd0,
@@ -140,5 +146,22 @@ module fab_result_arbiter
       dq_sent <= res_valid & res_ready & res_last & (res_kind == RES_DQ);
     end
   end
+
+  // Flag a dV or dK block's last beat from its arrival until result-out takes it
+  // The accumulator clears its owed flags when that beat arrives here, so the pass end waits on this
+  // flag too. Only one such beat is here at a time, because blocks are 256 beats long and this unit
+  // holds two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_last_held <= 1'b0;
+    end else if (acc_out_valid && acc_out_ready && acc_out_last) begin
+      acc_last_held <= 1'b1;
+    end else if (res_valid && res_ready && res_last && (res_kind != RES_DQ)) begin
+      acc_last_held <= 1'b0;
+    end
+  end
+
+  // A dV or dK block's last beat never arrives while another one is held
+  a_one_last_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(acc_out_valid && acc_out_ready && acc_out_last && acc_last_held));
 
 endmodule
