@@ -98,16 +98,20 @@ set_input_delay {*}$compute -max 450 [get_ports rst_n]
 set_input_delay {*}$compute -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 1000 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-# rst_n asserts the reset synchronizers of both domains asynchronously and only their second stage releases it,
-# so its paths are bounded to one compute clock period instead of timed against either clock. The bound counts
-# the clock latency at both ends, as the port's budget counts from the clock as the registers see it.
+# rst_n reaches only the clk reset synchronizer, which samples it on clk for assertion and release alike. The raw
+# reset is asynchronous to clk and enters a two-flop synchronizer, so its path has no setup relation to clk, and
+# the bound keeps it within one compute clock period. The bound counts the clock latency at both ends, as the
+# port's budget counts from the clock as the registers see it.
 set_max_delay 909 -from [get_ports rst_n]
-# Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
+# The asynchronous reset enters a two-flop synchronizer, so its path has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts the reset synchronizers of both domains asynchronously; its paths are bounded to one fabric clock
-# period, with the clock latency counted at both ends as for rst_n.
+# hresetn reaches the hclk reset synchronizer, which samples it on hclk for assertion and release alike. It also
+# clears the register block's address-phase valid flag and second ERROR cycle directly on hclk, and either flop may
+# take a change one edge late, which the interface allows. The raw reset is asynchronous to hclk, so none of these
+# paths has a setup relation to hclk, and the bound keeps the reset within one fabric clock period, with the clock
+# latency counted at both ends as for rst_n.
 set_max_delay 2000 -from [get_ports hresetn]
-# Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
+# The asynchronous reset has no hold relation to hclk at any of these flops.
 set_false_path -hold -from [get_ports hresetn]
 
 # Clock domain crossings

@@ -67,15 +67,18 @@ set_output_delay {*}$fabric -max 1500 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$fabric -min 0 [get_ports {hreadyout hresp hrdata[*]}]
 
 # Resets
-# rst_n asserts the reset synchronizers of both domains asynchronously and only their second stage releases it,
-# so its paths are bounded to one shift clock period instead of timed against either clock, with the clock
-# latency counted at both ends as the port budgets count it.
+# rst_n reaches only the clk reset synchronizer, which samples it on clk for assertion and release alike. The raw
+# reset is asynchronous to clk and enters a two-flop synchronizer, so its path has no setup relation to clk, and
+# the bound keeps it within one shift clock period, with the clock latency counted at both ends as the port
+# budgets count it.
 set_max_delay 5000 -from [get_ports rst_n]
-# Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
+# The asynchronous reset enters a two-flop synchronizer, so its path has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# hresetn asserts the reset synchronizers of both domains asynchronously and only their second stage releases it.
+# hresetn reaches the hclk reset synchronizer, which samples it on hclk the same way, and clears the register
+# block's address-phase valid flag and second ERROR cycle directly on hclk, which may take a change one edge
+# late as the interface allows. Its paths are bounded to one shift clock period for the same reason as rst_n.
 set_max_delay 5000 -from [get_ports hresetn]
-# Removal at an asynchronous assertion is not a hold check: the synchronizers take the release.
+# The asynchronous reset has no hold relation to hclk at any of these flops.
 set_false_path -hold -from [get_ports hresetn]
 
 # Clock domain crossings

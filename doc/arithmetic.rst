@@ -11,8 +11,9 @@ BF16 has 1 sign bit, 8 exponent bits (bias 127) and 7 fraction bits. FP32 is
 IEEE binary32. The engine never produces or consumes a subnormal value:
 
 * An input whose exponent field is 0 is read as zero with its sign.
-* A result whose rounded magnitude is below 2^-126 becomes zero with the
-  result's sign.
+* A result whose magnitude, rounded to the format's significand width with
+  an unbounded exponent, is below 2^-126 becomes zero with the result's
+  sign.
 
 The only NaN the engine writes is the canonical quiet NaN (0x7FC0 in BF16,
 0x7FC00000 in FP32). Any NaN on an input is read as a NaN, whatever its payload.
@@ -48,9 +49,8 @@ in 31 bits with sign. The group's value before rounding is
     T x 2^(E - 254 - 24)
 
 and the group result is that value rounded once to FP32, round to nearest,
-ties to even. Overflow gives an infinity of T's sign. A rounded magnitude
-below 2^-126 gives zero with T's sign. T = 0 gives +0. A group with no
-nonzero product gives +0.
+ties to even. Overflow gives an infinity of T's sign. T = 0 gives +0. A
+group with no nonzero product gives +0.
 
 Special values in a group are handled before the sum:
 

@@ -68,6 +68,14 @@ Sign-off accepts the case analysis on ``scan_en`` because an inserted enable
 must not keep one value in every mode, and ``scan_en`` is 0 in one mode and
 1 in the other.
 
+The flows leave both controls free for ``repair_design``, so that the scan
+enable tree is buffered. The engine holds them again for setup repair, and
+the tile only for its checks and reports, so the tile's setup repair also
+sees its scan enable paths at 909 ps.
+
+Scan data in functional mode
+----------------------------
+
 The case analysis does not remove paths from the scan inputs. The kit's scan
 flops check setup at SI whatever the value at SE, and the tile's timing views
 keep their scan arcs for shift mode. A path from an engine ``scan_in`` port
@@ -76,9 +84,9 @@ mode, and at the engine's placement these paths missed by up to 1,102 ps over
 about 600 um of wire.
 
 The engine's functional SDC therefore cuts the setup checks from every
-``scan_in`` port and to every ``scan_out`` port. Their hold checks stay. The
-cut holds because of how the chains are built, at the engine and inside the
-tile:
+``scan_in`` port and to every ``scan_out`` port. Their hold checks stay, and
+shift mode times the same paths at 5 ns. The cut holds because of how the
+chains are built, at the engine and inside the tile:
 
 * Every scan flop's SE pin is driven from the ``scan_en`` port through
   buffers and inverters only. The number of inverters gives the SE value at
@@ -95,14 +103,16 @@ With ``scan_en`` at 0 no scan input reaches a flop's next state or an output,
 and a scan output carries nothing but a flop's state, so the cut hides no
 functional path.
 
-You check this with ``make scan-cut-proof``. It runs
-``scripts/scan_cut_proof.tcl`` on the tile's ``5_place.odb`` and on the
-engine's ``5_2_scan_chains.odb``, where the tile is a macro and the tile's own
-run covers its inside. The script prints one line per rule with the pins it
-traced, lists every violation, and fails on a violation or on anything it
-cannot trace, such as a cell that is neither a buffer nor an inverter by its
-Liberty function, a missing port or a level without scan flops. On the current
-databases every rule holds:
+This structural proof is what the cut rests on. You run it with ``make
+scan-cut-proof``, and ``make signoff`` runs it among the project's own
+checks. It runs ``scripts/scan_cut_proof.tcl`` on the tile's
+``5_place.odb`` and on the engine's ``5_2_scan_chains.odb``, where the tile
+is a macro and the tile's own run covers its inside. The script prints one
+line per rule with the pins it traced, lists every violation, and fails on a
+violation or on anything it cannot trace, such as a cell that is neither a
+buffer nor an inverter by its Liberty function, a missing port or a level
+without scan flops. It has run on one placed tile and one stitched engine,
+both built while the engine had 40 scan ports, and every rule held:
 
 .. list-table::
    :header-rows: 1
@@ -120,14 +130,10 @@ databases every rule holds:
      - 40, reaching 8 SI pins and 32 tile ``scan_in`` pins
      - 40, from 8 flop outputs and 32 tile ``scan_out`` pins
 
-The proof has not been run past these two databases. The engine's placement
-repair, the clock tree and routing can add buffers to these nets, so you rerun
-it on any database that is signed off with the cut.
-
-The flows leave both controls free for ``repair_design``, so that the scan
-enable tree is buffered. The engine holds them again for setup repair, and
-the tile only for its checks and reports, so the tile's setup repair also
-sees its scan enable paths at 909 ps.
+The proof has not run on any later database, so it does not yet cover the
+engine's present 41 scan ports. The make target reads no database past
+these two stages, although the engine's placement repair, the clock tree and
+routing can add buffers to these nets.
 
 Port budgets
 ------------
@@ -180,7 +186,7 @@ engine.
      - ``clk``
      - 450 ps
      - 410 ps
-   * - Scan chain 39
+   * - Scan chain 40
      - ``scan_in[40]``, ``scan_out[40]``
      - ``hclk``
      - 450 ps
@@ -342,6 +348,11 @@ Each exception stands in the SDC with its reason directly above it.
    * - all ``shift``
      - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
      - Scan test opens every clock gate and shift selects the scan inputs.
+   * - engine ``func``
+     - ``set_false_path -setup`` from ``scan_in`` and to ``scan_out``
+     - Scan data is used only in shift mode, which times it at 5 ns. The
+       structure that makes the cut safe is given under Scan data in
+       functional mode.
    * - engine
      - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
        between ``clk`` and ``hclk``, both ways
@@ -352,12 +363,18 @@ Each exception stands in the SDC with its reason directly above it.
    * - engine
      - ``set_max_delay`` and ``set_false_path -hold`` from ``rst_n``
        (909 ps) and ``hresetn`` (2,000 ps)
-     - Each raw reset asserts the reset synchronizers of both domains
-       asynchronously, and only the synchronizers release it. The bound
-       counts the clock latency at both ends, since the port's input delay
-       counts from the mean register clock arrival; without the capture
-       latency it would pass only while that arrival stayed under about
-       420 ps.
+     - Each raw reset reaches its own domain's two-flop reset
+       synchronizer, which samples it on its clock for assertion and
+       release alike. ``hresetn`` also clears two flops of the register
+       block directly on ``hclk``, the address-phase valid flag and the
+       second ERROR cycle, which may take a change one edge late, as the
+       engine interface allows. The raw reset is asynchronous to the clock,
+       so its paths have no setup or hold relation to it, and the bound
+       keeps it within one period of that clock (5,000 ps in shift). The
+       bound counts the clock latency at both ends, since the port's input
+       delay counts from the mean register clock arrival. Without the
+       capture latency it would pass only while that arrival stayed under
+       about 420 ps.
 
 The tile has one clock and needs no other exception.
 
@@ -370,16 +387,3 @@ Every stage that reads an SDC fails when a query in it (``get_ports``,
 unconstrained endpoint, an unclocked register, a missing port delay, a loop
 or a clock fault. The same stages fail on a supply pin without a supply
 net, the placement stage on an illegal cell or macro position.
-
-Scan data in functional mode
-----------------------------
-
-In functional mode the engine's ``scan_in`` ports and ``scan_out`` ports
-carry no functional data, so their setup checks are cut with
-``set_false_path -setup`` and their hold checks stay. The scan flops' data
-inputs have an unconditional setup arc in the kit's Liberty, so case
-analysis on ``scan_en`` alone does not remove these paths. The reason rests
-on the equivalence check of sign-off, which holds ``scan_en`` at 0 and
-compares the netlist with the RTL, where ``scan_in`` drives nothing. That
-check has not run yet, and the exception is listed as open until it passes.
-Shift mode times the same paths at 5 ns.

@@ -94,7 +94,7 @@ response), so you see no transfer from a domain in reset.
    * - ``rst_n`` alone
      - Clears every buffer, counter, staged dQ and the pass in progress,
        and withdraws a pending semaphore request. The fabric side clears
-       BUSY, sets ABORTED if a pass was running and shows COMPUTE_RESET.
+       BUSY, sets ABORTED if BUSY was set and shows COMPUTE_RESET.
      - Wait until COMPUTE_RESET clears, then start the pass again and send
        its operands from the beginning.
    * - ``hresetn`` alone

@@ -212,7 +212,7 @@ they may be interleaved beat by beat. A key block is a K block and a V block.
 The engine holds two query blocks (the one in use and the next) and two key
 blocks (the one in use and the next). A beat whose block has no free buffer
 waits with ``opin_ready`` low until the step or key block that holds the
-buffer ends.
+buffer has made its last read of it.
 
 Send operands in the order in which the pass uses them: key block j's K and
 V, then its query blocks 0 to QUERY_BLOCKS, then key block j+1, and so on.
@@ -253,8 +253,9 @@ Each beat carries 8 FP32 values, value n in ``res_data[32n+31:32n]``.
 interleaved. dQ blocks leave in step order. A key block's dV and then its dK
 leave after that key block's last dK phase. The order between the dK and dV
 blocks of key block j and the dQ blocks of steps near the end of key block j
-is free: software sorts them by ``res_kind``. At a block boundary a ready dV
-or dK block goes first.
+is free: software sorts them by ``res_kind``. At a block boundary a dV or dK
+block whose first beat is already waiting in the engine goes first, so a dQ
+block can come between a key block's dV and its dK.
 
 dQ and dK leave without the softmax scale. dK and dV are sums over all query
 blocks of the pass for that key block.
@@ -274,9 +275,11 @@ beat with ``dqr_seq`` equal to the admitted number and ``dqr_last`` on the
 last. The engine adds running + partial beat by beat, and sends the sum on
 result-out as a dQ block. A merge of 512 beats takes at least 1,024 cycles.
 
-``sem_gnt_ready`` is high whenever the compute domain is out of reset. A
-grant that arrives while no request is pending, or whose number differs
-from the pending request's, is dropped and sets GRANT_ERROR.
+``sem_gnt_ready`` is high whenever the compute domain is out of reset. The
+network must present a grant only after the edge at which it took the
+request. A grant that comes earlier, or while no request waits for a grant,
+or whose number differs from the request's, is dropped and sets
+GRANT_ERROR.
 
 ``dqr_ready`` is high whenever the compute domain is out of reset and no
 return beat is held. Each beat is taken into a register and compared with
@@ -346,34 +349,70 @@ on, ``sem_gnt_ready`` and ``dqr_ready`` are high, so that a grant or return
 beat that the network held through the reset is taken and dropped before any
 new request.
 
-The fabric reset works the same way on ``hclk``. While the register block is
-in reset, ``hreadyout`` is high and ``hresp`` is OKAY, except for the held
-access described below.
+The fabric reset works the same way on ``hclk``. Its port is the AHB-Lite
+slave, whose address phases are held or dropped as given at the end of this
+section.
 
 A compute reset alone (``rst_n`` low, ``hresetn`` high) clears every buffer,
 counter and the pass in progress. Operand and result blocks in progress are
 lost, a pending semaphore request is withdrawn, and staged dQ is discarded.
-The fabric side sees the compute reset within four ``hclk`` cycles, clears
-BUSY and sets ABORTED if a pass was running, and shows COMPUTE_RESET in
-STATUS while it lasts. START and configuration writes during that time get
-an ERROR response. Operands must be sent again from the start of a pass.
+Operands must be sent again from the start of a pass. The fabric side sees
+the compute reset within four ``hclk`` cycles of ``rst_n`` falling, or one
+cycle later if a synchronizer takes the change late, and shows
+COMPUTE_RESET in STATUS while it lasts. BUSY clears when COMPUTE_RESET
+shows. If BUSY was set, ABORTED sets one ``hclk`` cycle later. DONE keeps
+its value. For a pass whose results have all been transferred, ABORTED may
+still be set in place of DONE if ``rst_n`` falls less than two ``clk``
+cycles after the edge that transferred the pass's last result beat, or less
+than four if a synchronizer takes a change late.
 
 A fabric reset alone (``hresetn`` low, ``rst_n`` high) returns every
-register to its reset value. A pass in progress continues with the
-configuration it captured at START. When the fabric side leaves reset it
-takes BUSY from the compute side's running state, so START is refused until
-that pass ends. The pass's end then clears BUSY without setting DONE, since
-the START that began it was lost with the reset. No pass starts because of a
-reset of either domain.
+register to its reset value. STEPS then counts the steps that end after the
+register block leaves reset. A pass in progress continues with the
+configuration it captured at START. A START that completes at edge 1 after
+``hresetn`` falls starts its pass, and one at edge 2 may, if the block takes
+the change late. Such a pass runs with the configuration written before it.
+When the fabric side leaves reset it takes BUSY from the compute side's
+running state, so START is refused until such a pass ends. The pass's end
+then clears BUSY without setting DONE, since the START that began it was
+lost with the reset. No pass starts because of a reset of either domain.
 
-An AHB address phase that completes while the register block is still held
-in reset is not lost. Its data phase waits with ``hreadyout`` low until the
-register block leaves reset, and then completes normally. After ``hresetn``
-rises, the register block leaves reset only once the compute side has
-confirmed that it saw the fabric reset. Counting the first rising edge of
-``hclk`` after ``hresetn`` rises as edge 1, the block leaves reset at edge 12
-or 13 with ``clk`` running at 909 ps, or one edge later if a synchronizer
-takes a change late, and a held access completes at that edge.
+After ``hresetn`` rises, the register block leaves reset only once the
+compute side has confirmed that it saw the fabric reset. Counting the first
+rising edge of ``hclk`` after ``hresetn`` rises as edge 1, the block leaves
+reset at edge 12 or 13 with ``clk`` running at 909 ps. If the fabric side
+already sees a compute reset at edge 9, the confirmation is not awaited and
+the block leaves reset at edge 10. If ``rst_n`` falls while the block waits,
+it leaves reset by edge 13. Each of these edges is one later if a
+synchronizer takes a change late.
+
+What becomes of an AHB address phase depends on the ``hclk`` edge at which
+it completes, counted from the last change of ``hresetn``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase completes
+     - Outcome
+   * - Before ``hresetn`` falls
+     - Served as usual. An ERROR response whose first cycle ends at edge 1
+       ends at edge 2 with ``hresp`` OKAY.
+   * - At edge 1 or later after ``hresetn`` falls, while ``hresetn`` is
+       still low
+     - Dropped. Its data phase completes at the next edge with OKAY, has no
+       effect and reads 0.
+   * - At edge 1 or later after ``hresetn`` rises, before the block leaves
+       reset
+     - Held. Its data phase waits with ``hreadyout`` low until the edge at
+       which the block leaves reset, and is then served as usual.
+
+The block can take a change of ``hresetn`` one edge late, so an address
+phase that completes at edge 1 after the change can have the outcome of one
+before it. A held access is dropped in the same way if ``hresetn`` falls
+again. From edge 2 after ``hresetn`` falls until the block leaves reset,
+``hreadyout`` is high and ``hresp`` is OKAY at every edge except while an
+access is held. AHB-Lite masters drive IDLE while ``hresetn`` is low, so no
+address phase is dropped in normal operation.
 
 Registers
 ---------
@@ -438,22 +477,29 @@ reserved bits return 0.
      - 0
      - bits 15:0, steps completed since the last START
 
+A write to ID, STATUS or STEPS is ignored and a read of CTRL returns 0, both
+with OKAY.
+
 Any write to CTRL, QUERY_BLOCKS, KEY_BLOCKS, KEY_BASE or SCALE while BUSY
 or COMPUTE_RESET is set gets an ERROR response, changes nothing and sets
 AHB_ERROR. This holds for a CTRL write with bit 0 clear too, because the
 response is decided from the address phase alone. Out of those states, a
 write of 0 to bit 0 of CTRL does nothing.
 
-BUSY is set by the START write itself, in the cycle that completes it. The
-compute side then captures the configuration and runs the pass. BUSY clears
-and DONE sets when that pass ends: all merges done and the last key block's
-dK and dV sent. START clears DONE and ABORTED. A compute reset during a
-pass clears BUSY and sets ABORTED instead.
+BUSY is set by the START write itself, in the cycle that completes it, so a
+write to CTRL or a configuration register whose address phase completes in
+that cycle gets ERROR. The compute side then captures the configuration and
+runs the pass. BUSY clears and DONE sets when that pass ends, once the last
+beat of every dQ, dV and dK block of the pass has been transferred on
+result-out. START clears DONE and ABORTED. A compute reset sets ABORTED as
+described under Resets.
 
 The error bits of the compute side (GRANT_ERROR, RETURN_ERROR and
 OPERAND_ERROR) reach ERROR within four ``hclk`` cycles of the event. Two
-events of one kind closer than that may set the bit once. Writing 1 to a bit
-clears it. STEPS counts the steps whose dQ phase has ended.
+events of one kind closer than that may set the bit once. An event less than
+four ``clk`` cycles before ``rst_n`` falls, or later in that compute reset,
+may be lost, and so may an event while the register block is in reset.
+Writing 1 to a bit clears it. STEPS counts the steps whose dQ phase has ended.
 
 An ERROR response takes two cycles, with ``hreadyout`` low and ``hresp``
 high in the first and both high in the second. Every other transfer

@@ -178,6 +178,12 @@ the same cycle as ``logic_rst_n`` or later. ``fab_engine`` ANDs
 and ready it takes. Every ``fab_clock_gate`` enable is ORed with the
 domain's reset, so that gated flops see it.
 
+Two flops of ``fab_ahb_regs`` also take the raw ``hresetn`` as a synchronous
+clear: the address-phase valid flag and the second cycle of an ERROR
+response. The bus then sees ``hreadyout`` high and OKAY from the start of a
+fabric reset, and the capture holds only an address phase that completes
+after ``hresetn`` rises.
+
 The last two stages of the synchronizer are built per copy: each of the
 ``LOGIC_COPIES`` reset registers (``g_logic[c].logic_q``) has a register of
 its own ahead of it (``g_logic[c].ahead_q``), loaded from the stretched
@@ -336,8 +342,12 @@ Pass control to sequencer, dQ path and tiles:
 Sequencer and dQ path to pass control:
 
 * ``seq_done`` (level): every step of the pass issued and the last key
-  block's dV and dK sent; cleared by ``pass_start``.
+  block's dV and dK passed to the result-out arbiter; cleared by
+  ``pass_start``.
 * ``merge_idle`` (level): no staged dQ, no merge and no request pending.
+* ``acc_last_held`` (level, result-out arbiter): the last beat of a dV or
+  dK block is in the arbiter and result-out has not yet taken it. The pass
+  ends when ``seq_done`` and ``merge_idle`` are high and this flag is low.
 * ``step_done`` (pulse): a step's dQ phase issued its last issue.
 * ``grant_error``, ``return_error`` (pulses, dQ path) and
   ``operand_error`` (pulse, loader).
