@@ -102,9 +102,9 @@
       "+test=backpressure +seed=2",
       "+test=late_grant",
       "+test=wrong_grant",
-      "+test=resout_hold",
+      "+test=resout_hold,pass_end",
       "+test=reset_compute",
-      "+test=reset_fabric",
+      "+test=power_up_capture,reset_fabric",
       "+test=ahb",
       "+test=special",
       "+test=keybase",

@@ -53,6 +53,7 @@ module fab_engine_tb;
   localparam int LAST_EXTRA = 2;
 
   // Run selection
+  string run_name = "workload";
   string test_name = "workload";
   string case_name = "";
   int    seed = 1;
@@ -85,7 +86,7 @@ module fab_engine_tb;
 
   // Result-out
   logic         res_valid;
-  logic         res_ready = 1'b0;
+  logic         res_ready;
   logic [255:0] res_data;
   logic [1:0]   res_kind;
   logic         res_last;
@@ -212,12 +213,19 @@ module fab_engine_tb;
 
   function automatic void finish_run();
     if (total_errors() == 0) begin
-      $display("%0.3f ns %s: all checks passed", $realtime, test_name);
+      $display("%0.3f ns %s: all checks passed", $realtime, run_name);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", total_errors(), test_name);
+      $display("BENCH FAIL: %0d errors in test %s", total_errors(), run_name);
     end
     $finish;
+  endfunction
+
+  function automatic string response_name(input bit error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
   endfunction
 
   function automatic void fail(input string text);
@@ -988,24 +996,67 @@ module fab_engine_tb;
   // ---------------------------------------------------------------------
   // Result sink
 
+  logic sink_ready = 1'b0;
+  bit   sink_cut = 1'b0;
+
+  assign res_ready = sink_ready && !sink_cut;
+
   always @(posedge clk) begin : result_sink
     if (sink_hold) begin
-      res_ready <= 1'b0;
+      sink_ready <= 1'b0;
     end else if (sink_pace > 0 && res_valid && res_ready) begin
       // Pause after each beat, so the result queues fill at every beat
       sink_pace_left = sink_pace - 1;
-      res_ready <= 1'b0;
+      sink_ready <= 1'b0;
     end else if (sink_pace_left > 0) begin
       sink_pace_left--;
-      res_ready <= 1'b0;
+      sink_ready <= 1'b0;
     end else if (sink_stall_left > 0) begin
       sink_stall_left--;
-      res_ready <= 1'b0;
+      sink_ready <= 1'b0;
     end else if (sink_stall_percent > 0 && chance(sink_stall_percent)) begin
       sink_stall_left = random_below(sink_stall_longest);
-      res_ready <= 1'b0;
+      sink_ready <= 1'b0;
     end else begin
-      res_ready <= 1'b1;
+      sink_ready <= 1'b1;
+    end
+  end
+
+  // Cut result-out at chosen points of a pass. The cut acts after the
+  // falling edge, so it can hold off the beat presented at the last rising
+  // edge: the first beat of a dV block, or the beat after a given count.
+  int cut_dv_block = -1;
+  int cut_dv_cycles = 0;
+  int cut_dk_taken = -1;
+  int cut_dk_cycles = 0;
+  int cut_left = 0;
+  int cut_hold = 0;
+  int cut_holds_done = 0;
+  bit cut_dk_last_block = 1'b0;
+
+  always @(negedge clk) begin : result_cut
+    if (cut_left > 0) begin
+      cut_left--;
+      if (cut_left == 0) begin
+        sink_cut = 1'b0;
+        cut_hold = 0;
+        cut_holds_done++;
+        note("result-out released");
+      end
+    end else if (cut_dv_block >= 0 && res_valid && res_kind == 2'd2 && dv_received == cut_dv_block * ACC_BEATS) begin
+      sink_cut = 1'b1;
+      cut_hold = 1;
+      cut_left = cut_dv_cycles;
+      note($sformatf("result-out held off for %0d cycles from the first beat of dV block %0d", cut_dv_cycles, cut_dv_block));
+      cut_dv_block = -1;
+    end else if (cut_dk_taken >= 0 && dk_received == cut_dk_taken) begin
+      sink_cut = 1'b1;
+      cut_hold = 2;
+      cut_left = cut_dk_cycles;
+      cut_dk_last_block = dq_received == case_dq_beats && dv_received == case_dv_beats;
+      note($sformatf("result-out held off for %0d cycles after dK beat %0d of %0d was taken (dQ %0d/%0d, dV %0d/%0d)",
+                     cut_dk_cycles, dk_received, case_dk_beats, dq_received, case_dq_beats, dv_received, case_dv_beats));
+      cut_dk_taken = -1;
     end
   end
 
@@ -2201,6 +2252,315 @@ module fab_engine_tb;
     clear_errors(RETURN_ERROR, "clear RETURN_ERROR");
   endtask
 
+  // End of a pass whose last block is a dK block held off on result-out.
+  // The keywrap case merges J = 255 with a return, then runs J = 0. The
+  // dV block of key block 1 is held off long enough for the last dQ block
+  // to leave first, then the dK block is held off with one or two beats
+  // left. BUSY must stay set, DONE clear and START and configuration
+  // writes refused until the last beat has been taken.
+  task automatic test_pass_end();
+    pass_end_case(ACC_BEATS - 1);
+    pass_end_case(ACC_BEATS - 2);
+  endtask
+
+  task automatic pass_end_case(input int taken_before_hold);
+    logic [31:0] status;
+    int errors_before;
+    int reads_after_end;
+    int refused_tries;
+    int early_reads;
+    bit stray_start;
+    bit complete;
+    real limit_ns;
+    note($sformatf("pass end with %0d of %0d dK beats of the last block taken before result-out stops", taken_before_hold,
+                   ACC_BEATS));
+    begin_pass("keywrap");
+    for (int step = 0; step < case_steps; step++) begin
+      grant_delay[step] = 0;
+      return_mode[step] = RETURN_EARLY;
+      return_delay[step] = 0;
+    end
+    cut_dv_block = case_key_blocks - 1;
+    cut_dv_cycles = 4000;
+    cut_dk_taken = case_dk_beats - ACC_BEATS + taken_before_hold;
+    cut_dk_cycles = 3000;
+    cut_holds_done = 0;
+    cut_dk_last_block = 1'b0;
+    write_configuration();
+    start_pass();
+    source_start();
+    start_network();
+
+    // Read STATUS every few hclk cycles until DONE; try START and a
+    // configuration write during each hold
+    limit_ns = $realtime + 40000 * clk_period_ns;
+    reads_after_end = 0;
+    early_reads = 0;
+    refused_tries = 0;
+    stray_start = 1'b0;
+    status = BUSY;
+    while ($realtime < limit_ns) begin
+      repeat (4) @(posedge hclk);
+      reg_read(REG_STATUS, status, "STATUS while the pass runs");
+      complete = results_complete();
+      if (!complete && status != BUSY) begin
+        early_reads++;
+      end
+      if (!complete && status != BUSY && early_reads == 1) begin
+        fail($sformatf("STATUS reads 0x%08h with result beats of the pass not yet taken (dQ %0d/%0d, dK %0d/%0d, dV %0d/%0d, res_valid %0b res_kind %0d res_last %0b); BUSY alone is required until the last dK and dV beats are sent",
+                       status, dq_received, case_dq_beats, dk_received, case_dk_beats, dv_received, case_dv_beats, res_valid,
+                       res_kind, res_last));
+      end
+      if (complete) begin
+        if (status == DONE || stray_start) begin
+          break;
+        end
+        if (status != BUSY || reads_after_end >= 20) begin
+          fail($sformatf("STATUS reads 0x%08h at read %0d after the last result beat was taken; DONE alone is required",
+                         status, reads_after_end + 1));
+          break;
+        end
+        reads_after_end++;
+      end
+
+      // START and a configuration write while a beat waits on result-out
+      if (cut_hold == refused_tries + 1 && cut_left < (refused_tries == 0 ? 3000 : 2000)) begin
+        note($sformatf("configuration write and START with result-out held off (hold %0d)", cut_hold));
+        reg_write(REG_KEY_BASE, config_words[2], 1'b1,
+                  "configuration write while result beats of the pass wait on result-out, which BUSY must refuse");
+        errors_before = total_errors();
+        reg_write(REG_CTRL, 32'h1, 1'b1, "START while result beats of the pass wait on result-out, which BUSY must refuse");
+        stray_start = stray_start || total_errors() > errors_before;
+        refused_tries++;
+      end
+    end
+    if (early_reads > 1) begin
+      fail($sformatf("%0d reads of STATUS in all did not read BUSY alone with result beats of the pass not yet taken",
+                     early_reads));
+    end
+    if (status != DONE && !stray_start) begin
+      fail($sformatf("pass did not read DONE (STATUS 0x%08h, dQ %0d/%0d, dK %0d/%0d, dV %0d/%0d)", status, dq_received,
+                     case_dq_beats, dk_received, case_dk_beats, dv_received, case_dv_beats));
+    end
+
+    // Check that the run made its case
+    if (cut_holds_done != 2 || refused_tries != 2) begin
+      fail($sformatf("result-out was held off %0d times with %0d tries of START, expected 2 and 2", cut_holds_done,
+                     refused_tries));
+    end
+    if (!cut_dk_last_block) begin
+      fail("the last dK block was not the pass's last block when result-out stopped, so the run missed its case");
+    end
+
+    // A START taken in the hold begins a pass that nobody feeds; abort it
+    if (stray_start) begin
+      note("a START was taken while the pass still had beats to send; compute reset to abort the pass it began");
+      close_pass();
+      wait (!network_busy);
+      compute_reset_assert();
+      expect_status_in_compute_reset(ABORTED | COMPUTE_RESET, "STATUS after a compute reset of the stray pass");
+      compute_reset_release();
+      wait_compute_reset_gone();
+      register_access(ACCESS_WRITE, REG_ERROR, 32'hF, 1'b0, 6, "clear ERROR after the stray pass");
+      return;
+    end
+    wait_pass_end(1'b1, 2000);
+    reg_expect(REG_STEPS, case_steps, "STEPS at the end of the pass");
+    reg_expect(REG_KEY_BASE, config_words[2], "KEY_BASE after the refused writes");
+    reg_expect(REG_ERROR, AHB_ERROR, "ERROR after the refused writes");
+    clear_errors(AHB_ERROR, "clear AHB_ERROR");
+    wait (!network_busy);
+    close_pass();
+  endtask
+
+  // Bus and compute ports while the power-up test runs. Edges 1 to 4
+  // after power-up are not judged, since the reset synchronizers may not
+  // hold the logic in reset before then.
+  bit capture_watch_on = 1'b0;
+  int capture_fall_edge = 0;
+  int capture_rise_edge = 0;
+  int capture_clk_edges = 0;
+  int capture_bus_faults = 0;
+  int capture_request_faults = 0;
+
+  always @(posedge hclk) begin : capture_bus_watch
+    string rule;
+    if (!hresetn) begin
+      capture_fall_edge = capture_rise_edge > 0 ? 1 : capture_fall_edge + 1;
+      capture_rise_edge = 0;
+    end else begin
+      capture_fall_edge++;
+      capture_rise_edge++;
+    end
+    rule = "";
+    if (capture_watch_on && capture_fall_edge >= 5 && (!hreadyout || hresp)) begin
+      if (!hresetn) begin
+        rule = "with hresetn low; a slave in reset keeps hreadyout high and hresp OKAY";
+      end else if (!u_ahb.engine_owns_data && capture_rise_edge <= 7) begin
+        rule = "while the register block is in reset; it keeps hreadyout high and hresp OKAY";
+      end else if (!u_ahb.engine_owns_data) begin
+        rule = "with no transfer addressed to the engine; a wait state or ERROR response was made for a transfer that no master made";
+      end
+    end
+    if (rule != "") begin
+      capture_bus_faults++;
+      if (capture_bus_faults == 1) begin
+        fail($sformatf("hreadyout %0b hresp %0b at hclk edge %0d after hresetn %s, %s", hreadyout, hresp,
+                       hresetn ? capture_rise_edge : capture_fall_edge, hresetn ? "rose" : "fell", rule));
+      end
+    end
+  end
+
+  always @(posedge clk) begin : capture_request_watch
+    capture_clk_edges++;
+    if (capture_watch_on && capture_clk_edges >= 5 && sem_req_valid) begin
+      capture_request_faults++;
+      if (capture_request_faults == 1) begin
+        fail("sem_req_valid high although no START was written: no pass starts because of a reset");
+      end
+    end
+  end
+
+  // Report how many edges broke a rule, after its first failure
+  task automatic capture_watch_summary(input string what);
+    note($sformatf("%s: %0d hclk edges with a bad hreadyout or hresp, %0d clk edges with sem_req_valid high", what,
+                   capture_bus_faults, capture_request_faults));
+    if (capture_bus_faults > 1) begin
+      fail($sformatf("%s: %0d hclk edges in all broke the rule above", what, capture_bus_faults));
+    end
+    capture_bus_faults = 0;
+    capture_request_faults = 0;
+  endtask
+
+  // Check that no pass began: STATUS never BUSY, no request, for longer
+  // than a pass would take to show one
+  logic [31:0] status_at_rest = 32'h0;
+
+  task automatic expect_no_pass(input string what);
+    logic [31:0] status;
+    logic [31:0] error_bits;
+    bit busy_seen;
+    bit status_reported;
+    reg_read(REG_ERROR, error_bits, {"ERROR ", what});
+    if (error_bits != 32'h0) begin
+      fail($sformatf("ERROR reads 0x%08h %s, expected 0: no transfer was made that could set it", error_bits, what));
+      register_access(ACCESS_WRITE, REG_ERROR, 32'hF, 1'b0, 0, "clear ERROR");
+    end
+    busy_seen = 1'b0;
+    status_reported = 1'b0;
+    for (int read = 0; read < 10; read++) begin
+      reg_read(REG_STATUS, status, {"STATUS ", what});
+      busy_seen = busy_seen || (status & BUSY) != 0;
+      if (status != status_at_rest && !status_reported) begin
+        fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h: no pass starts because of a reset", status, what,
+                       status_at_rest));
+        status_reported = 1'b1;
+      end
+      repeat (200) @(posedge clk);
+    end
+    reg_expect(REG_STEPS, 32'h0, {"STEPS ", what});
+
+    // Abort a pass that began anyway, so that the run goes on
+    if (busy_seen) begin
+      note("compute reset to abort the pass that began without START");
+      compute_reset_assert();
+      expect_status_in_compute_reset(ABORTED | COMPUTE_RESET, "STATUS in the compute reset that aborts it");
+      compute_reset_release();
+      wait_compute_reset_gone();
+      status_at_rest = ABORTED;
+    end
+  endtask
+
+  // Both resets with an engine address phase that completes while hresetn
+  // is low: the engine must drop it, so its data phase has no wait state
+  // and no ERROR, and nothing of it is served when the block leaves reset.
+  task automatic capture_in_reset(input bit write_access, input logic [11:0] addr, input logic [31:0] data,
+                                  input logic [2:0] size, input string what);
+    note($sformatf("both resets with %s completing its address phase while hresetn is low", what));
+    compute_reset_assert();
+    fabric_reset_assert();
+    repeat (5) @(posedge hclk);
+    u_ahb.set(0, 1'b1, write_access, addr, data, size, TRANS_NONSEQ, 0);
+    fork
+      begin
+        u_ahb.call(1);
+        note($sformatf("%s ended: %s, %0d wait states", what, response_name(u_ahb.list_error[0]), u_ahb.list_waits[0]));
+      end
+      begin
+        repeat (4) @(posedge hclk);
+        compute_reset_release();
+        repeat (2 + random_below(4)) @(posedge clk);
+        fabric_reset_release();
+        status_at_rest = 32'h0;
+        repeat (20) @(posedge hclk);
+      end
+    join
+    if (u_ahb.list_error[0] || u_ahb.list_waits[0] != 0) begin
+      fail($sformatf("%s, whose address phase completed with hresetn low, ended with %s after %0d wait states; it must be dropped with neither",
+                     what, response_name(u_ahb.list_error[0]), u_ahb.list_waits[0]));
+    end
+    wait_compute_reset_gone();
+    capture_watch_summary(what);
+    expect_no_pass({"after ", what, " in reset"});
+  endtask
+
+  // Power-up with the engine as the bus's only slave, so that hready is
+  // its own hreadyout from the start. The address-phase capture comes up
+  // holding an access only from some random starts, so address phases that
+  // complete while hresetn is low then load it through the bus.
+  task automatic test_power_up_capture();
+    int low_cycles;
+    int gap_cycles;
+    logic [31:0] data;
+    bit error;
+    int waits;
+
+    // Power-up: hsel 0 and IDLE throughout, resets released in order
+    low_cycles = 10 + random_below(8);
+    gap_cycles = 2 + random_below(4);
+    note($sformatf("power-up with hready from hreadyout: resets low for %0d clk cycles, hresetn %0d cycles after rst_n",
+                   low_cycles, gap_cycles));
+    capture_watch_on = 1'b1;
+    #0.1;
+    note($sformatf("before the first hclk edge: hreadyout %0b hresp %0b", hreadyout, hresp));
+    repeat (4) @(posedge hclk);
+    checks_on = 1'b1;
+    u_ahb.checks_on = 1'b1;
+    monitor_on = 1'b1;
+    while (capture_clk_edges < low_cycles - 1) begin
+      @(posedge clk);
+    end
+    compute_reset_release();
+    repeat (gap_cycles - 1) @(posedge clk);
+    fabric_reset_release();
+    repeat (20) @(posedge hclk);
+    capture_watch_summary("power-up");
+    expect_no_pass("after power-up");
+
+    // Address phases in reset, one that would be refused and one START
+    capture_in_reset(1'b1, 12'hFFF, 32'hFFFFFFFF, 3'd7, "a write of size 7 to 0xFFF");
+    capture_in_reset(1'b1, REG_CTRL, 32'h1, SIZE_WORD, "a START write to CTRL");
+
+    // Held access: address phase in the first cycle after hresetn rises
+    note("fabric reset with a write in the first cycle after release");
+    fabric_reset_assert();
+    repeat (6) @(posedge hclk);
+    fabric_reset_release();
+    status_at_rest = 32'h0;
+    ahb_single(1'b1, REG_QUERY_BLOCKS, 32'h2A, data, error, waits);
+    note($sformatf("first write after hresetn: %s, %0d wait states", response_name(error), waits));
+    if (error || waits == 0) begin
+      fail($sformatf("write in the first cycle after hresetn rose ended with %s after %0d wait states; it must be held until the block leaves reset",
+                     response_name(error), waits));
+    end
+    reg_expect(REG_QUERY_BLOCKS, 32'h2A, "QUERY_BLOCKS written in the first cycle after hresetn");
+    reg_write(REG_QUERY_BLOCKS, 32'h0, 1'b0, "QUERY_BLOCKS back to 0");
+    capture_watch_summary("held access");
+    expect_no_pass("after the held access");
+    capture_watch_on = 1'b0;
+    u_ahb.only_slave = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------
   // Watchdog
 
@@ -2219,11 +2579,25 @@ module fab_engine_tb;
   // ---------------------------------------------------------------------
   // Run
 
+  // One run may hold several tests, as +test=NAME,NAME
+  string test_list [$];
+
   initial begin : main
     real cycles;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    int from;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
+
+    // Split the run into its tests
+    from = 0;
+    for (int index = 0; index <= run_name.len(); index++) begin
+      if (index == run_name.len() || run_name[index] == ",") begin
+        test_list.push_back(run_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    test_name = test_list[0];
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "";
     end
@@ -2242,42 +2616,65 @@ module fab_engine_tb;
     end
 
     // Clock cycles each test may take
-    case (test_name)
-      "workload": cycles = 60000;
-      "backpressure": cycles = 80000;
-      "late_grant": cycles = 60000;
-      "wrong_grant": cycles = 40000;
-      "resout_hold": cycles = 60000;
-      "reset_compute": cycles = 100000;
-      "reset_dq_fill": cycles = 40000;
-      "reset_dv_phase": cycles = 30000;
-      "reset_fabric": cycles = 60000;
-      "ahb": cycles = 40000;
-      "special": cycles = 50000;
-      "keybase": cycles = 40000;
-      "early_return": cycles = 60000;
-      default: cycles = 1000;
-    endcase
+    cycles = 0;
+    foreach (test_list[index]) begin
+      case (test_list[index])
+        "workload": cycles += 60000;
+        "backpressure": cycles += 80000;
+        "late_grant": cycles += 60000;
+        "wrong_grant": cycles += 40000;
+        "resout_hold": cycles += 60000;
+        "reset_compute": cycles += 100000;
+        "reset_dq_fill": cycles += 40000;
+        "reset_dv_phase": cycles += 30000;
+        "reset_fabric": cycles += 60000;
+        "ahb": cycles += 40000;
+        "special": cycles += 50000;
+        "keybase": cycles += 40000;
+        "early_return": cycles += 60000;
+        "pass_end": cycles += 60000;
+        "power_up_capture": cycles += 20000;
+        default: cycles += 1000;
+      endcase
+    end
     watchdog_ns = cycles * clk_period_ns;
-    $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns);
-    clocks_running = 1'b1;
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "late_grant": test_late_grant();
-      "wrong_grant": test_wrong_grant();
-      "resout_hold": test_resout_hold();
-      "reset_compute": test_reset_compute();
-      "reset_dq_fill": test_reset_dq_fill();
-      "reset_dv_phase": test_reset_dv_phase();
-      "reset_fabric": test_reset_fabric();
-      "ahb": test_ahb();
-      "special": test_special();
-      "keybase": test_keybase();
-      "early_return": test_early_return();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", run_name, seed, clk_period_ns, hclk_period_ns);
+
+    // The power-up test makes its own power-up, with the engine alone on the bus
+    if (test_name == "power_up_capture") begin
+      u_ahb.only_slave = 1'b1;
+      clocks_running = 1'b1;
+    end else begin
+      clocks_running = 1'b1;
+      power_up();
+    end
+    foreach (test_list[index]) begin
+      test_name = test_list[index];
+      case (test_name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "late_grant": test_late_grant();
+        "wrong_grant": test_wrong_grant();
+        "resout_hold": test_resout_hold();
+        "reset_compute": test_reset_compute();
+        "reset_dq_fill": test_reset_dq_fill();
+        "reset_dv_phase": test_reset_dv_phase();
+        "reset_fabric": test_reset_fabric();
+        "ahb": test_ahb();
+        "special": test_special();
+        "keybase": test_keybase();
+        "early_return": test_early_return();
+        "pass_end": test_pass_end();
+        "power_up_capture": begin
+          if (index == 0) begin
+            test_power_up_capture();
+          end else begin
+            fail("power_up_capture makes the power-up, so it must be the run's first test");
+          end
+        end
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     repeat (20) @(posedge clk);
     finish_run();
   end

@@ -37,10 +37,12 @@ module fab_tb_ahb_master (
   bit          list_error [MOST];
   int          list_waits [MOST];
 
-  // Bus state: which slave owns the data phase
+  // Bus state: which slave owns the data phase. With only_slave set the
+  // engine is the bus's only slave, so hready is its own hreadyout.
+  bit   only_slave = 1'b0;
   bit   engine_owns_data = 0;
   logic other_ready = 1'b1;
-  assign hready = engine_owns_data ? hreadyout : other_ready;
+  assign hready = (only_slave || engine_owns_data) ? hreadyout : other_ready;
 
   // Edge numbers after hresetn changed, the first edge that samples the new
   // level being edge 1; fall_edge keeps counting after the release
@@ -52,6 +54,7 @@ module fab_tb_ahb_master (
   // block was or may have been held in reset
   bit held_access = 1'b0;
   bit held_surely = 1'b0;
+  bit dropped_access = 1'b0;
   bit held_late_reported = 1'b0;
   int held_leave_edge = 0;
 
@@ -114,7 +117,14 @@ module fab_tb_ahb_master (
     in_reset = fall_edge >= 5 && rise_edge <= 7;
 
     if (checks_on) begin
-      if (engine_owns_data && held_access) begin
+      if (engine_owns_data && dropped_access) begin
+        // Dropped access: no wait state and no ERROR
+        if (!hreadyout || hresp) begin
+          fail($sformatf("engine address phase that completed with hresetn low was not dropped: hreadyout %0b hresp %0b in its data phase",
+                         hreadyout, hresp));
+        end
+        dropped_access = 1'b0;
+      end else if (engine_owns_data && held_access) begin
         // Held access: hreadyout low and OKAY until the block leaves reset
         if (hreadyout || hresp) begin
           if (held_surely && in_reset) begin
@@ -137,12 +147,16 @@ module fab_tb_ahb_master (
       end
     end
 
-    // Note an address phase that the reset may hold
+    // Note an address phase that the reset drops or may hold. One that
+    // completes while hresetn is low, from edge 5 after the fall, is
+    // dropped; one that completes after hresetn rises may be held.
     if (hready && hsel && htrans[1]) begin
-      held_access = rise_edge <= 13;
-      held_surely = in_reset;
+      dropped_access = rise_edge == 0 && fall_edge >= 5;
+      held_access = !dropped_access && rise_edge <= 13;
+      held_surely = !dropped_access && in_reset;
       held_late_reported = 1'b0;
     end else if (hready) begin
+      dropped_access = 1'b0;
       held_access = 1'b0;
       held_surely = 1'b0;
     end
