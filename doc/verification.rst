@@ -154,10 +154,19 @@ Runs
        cycles in which no result may leave, another one in the cycle before
        the right grant and a duplicate in the cycle after, and a grant after
        the pass. Case ``small``.
-   * - ``+test=resout_hold``
-     - DR-2
+   * - ``+test=resout_hold,pass_end``
+     - DR-2, pass end
      - Case ``keybase``: ``res_ready`` low for 6,000 cycles across the key
-       block change, with a block waiting. No data is overwritten.
+       block change, with a block waiting. No data is overwritten. Then
+       ``pass_end`` runs case ``keywrap`` twice (J = 255 with its return,
+       then J = 0). ``res_ready`` is held low for 4,000 cycles from the
+       first dV beat of key block 1, so that the last dQ block leaves first,
+       and again for 3,000 cycles once 255 (then 254) of the 256 beats of
+       the last dK block have been taken. STATUS is read every four
+       ``hclk`` cycles and must read BUSY alone until the last beat has been
+       taken, then DONE. A configuration write and START in each hold must
+       get ERROR. The run fails itself unless that dK block is the pass's
+       last block when result-out stops.
    * - ``+test=reset_compute``
      - DR-3, DR-4, DR-6, DR-13, review cases 1, 2 and 3
      - ``rst_n`` alone: at rest (COMPUTE_RESET, START and configuration
@@ -188,16 +197,28 @@ Runs
        START. The run fails itself unless the reset falls at least 256
        cycles inside the dV phase. A clean pass with the return starting in
        the cycle after the grant ends the run.
-   * - ``+test=reset_fabric``
+   * - ``+test=power_up_capture,reset_fabric``
      - DR-4, review cases 3 and 4
-     - ``hresetn`` alone at rest: every register returns to its reset value;
-       the first write and the first read after release, with ``hready``
-       driven high by another slave, are held until the register block leaves
-       reset (by edge 14), then take effect and return real data; operands
-       preloaded and START 500 cycles later. In mid-pass: START in the first
-       cycle after release is held and then gets ERROR, BUSY is set,
-       configuration writes get ERROR, the pass ends with exact results and
-       without DONE, and a later START runs its own pass.
+     - ``power_up_capture`` makes its own power-up with the engine as the
+       only slave, so ``hready`` is ``hreadyout``. ``hsel`` is low and
+       ``htrans`` IDLE, the resets are low for 10 to 17 ``clk`` cycles and
+       ``hresetn`` rises 2 to 5 cycles after ``rst_n``. ``hreadyout`` must be
+       high and ``hresp`` OKAY from edge 5 after power-up while no transfer
+       is made, ``sem_req_valid`` must stay low, and ERROR, STATUS (ten
+       reads over 2,000 cycles) and STEPS must read 0. Both resets are then
+       applied twice with an address phase that completes while ``hresetn``
+       is low (a write of size 7 to 0xFFF, then START). Each must end with
+       OKAY and no wait state, and nothing of it may be served. A write in
+       the first cycle after ``hresetn`` rises must still be held and take
+       effect. Then ``reset_fabric``, with ``hresetn`` alone at rest: every
+       register returns to its reset value; the first write and the first
+       read after release, with ``hready`` driven high by another slave, are
+       held until the register block leaves reset (by edge 14), then take
+       effect and return real data; operands preloaded and START 500
+       cycles later. In mid-pass: START in the first cycle after release is
+       held and then gets ERROR, BUSY is set, configuration writes get
+       ERROR, the pass ends with exact results and without DONE, and a later
+       START runs its own pass.
    * - ``+test=ahb``
      - DR-5
      - Reset values, field widths and reserved bits, writes to read-only
@@ -226,12 +247,11 @@ Runs
        ``dqr_last`` also on beat 100 (RETURN_ERROR each time, merges exact),
        and a beat after the last block.
 
-Failing runs
-------------
+Results
+-------
 
-All twelve runs pass on the RTL. Two used to fail (``wrong_grant`` and
-``reset_compute``, on error events lost when two arrived in consecutive
-``clk`` cycles), and passed once the register block kept every event.
+All twelve runs pass on the current RTL (Verilator 5.046, each run 1 to
+13 s).
 
 Not covered
 -----------
@@ -259,8 +279,11 @@ Not covered
   ``rst_n`` and ``hresetn`` at least 10 ps from a clock edge, so the RTL
   always takes the change at edge 1; the checks allow the later edge but no
   run produces it.
-* An AHB address phase that completes while ``hresetn`` is low, and an
-  access in flight when ``hresetn`` falls.
+* An access in flight when ``hresetn`` falls.
+* A power-up in which the address-phase capture of the register block
+  starts at 1. The bench cannot set it, so ``power_up_capture`` loads the
+  capture only through the bus. The four-state reset simulation starts it
+  at 1.
 * Transfers at edge 4 after ``rst_n`` falls and at edge 9 after it rises
   are allowed but not required, since the page lets either edge be one
   higher.

@@ -22,10 +22,14 @@ module fab_four_state_tb;
   localparam int READY_RAISE_CYCLE = 200;
   localparam int COMPUTE_PULSE_CYCLES = 3;
   localparam int FABRIC_PULSE_CYCLES = 8;
+  localparam int CAPTURE_WATCH_CYCLES = 2000;
+  localparam int CAPTURE_EXIT_LIMIT = 40;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
 
   // Clocks, resets and scan
   logic        clk = 1'b0;
@@ -73,7 +77,8 @@ module fab_four_state_tb;
   logic        hwrite = 1'b0;
   logic [2:0]  hsize = 3'd2;
   logic [31:0] hwdata = '0;
-  logic        hready = 1'b1;
+  logic        hready_bus = 1'b1;
+  logic        hready;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
@@ -120,6 +125,11 @@ module fab_four_state_tb;
     .hrdata        (hrdata)
   );
 
+  // Take hready from hreadyout in the capture runs
+  // The engine is then the only slave on the bus.
+  bit follow_hreadyout = 1'b0;
+  assign hready = follow_hreadyout ? hreadyout : hready_bus;
+
   // Clocks
   // The hclk phase is offset so that no edge of one clock meets an edge of
   // the other in the first cycles.
@@ -152,15 +162,27 @@ module fab_four_state_tb;
   bit    clk_gates_held = 1'b1;
   bit    hclk_gates_held = 1'b1;
 
+  // Capture run state
+  string capture = "";
+  bit    capture_on = 1'b0;
+  int    capture_exit_edge = 0;
+  int    capture_reset_samples = 0;
+  int    capture_after_samples = 0;
+  int    capture_request_samples = 0;
+  int    capture_reads = 0;
+  int    capture_bus_faults = 0;
+  int    capture_rule_faults [3];
+  int    capture_request_faults = 0;
+
   // Samples taken per phase
-  int known_samples [1:3];
-  int closed_samples [1:3];
-  int open_samples [1:3];
-  int gate_samples [1:3];
-  int fabric_gate_samples [1:3];
-  int fabric_samples [1:3];
-  int result_samples [1:3];
-  int phase_failures [1:3];
+  int known_samples [1:5];
+  int closed_samples [1:5];
+  int open_samples [1:5];
+  int gate_samples [1:5];
+  int fabric_gate_samples [1:5];
+  int fabric_samples [1:5];
+  int result_samples [1:5];
+  int phase_failures [1:5];
 
   // Clock gates
   // Each gate latch starts closed and is held so until its domain's
@@ -197,7 +219,7 @@ module fab_four_state_tb;
   task automatic fail(input string message);
     failures++;
     phase_failures[phase]++;
-    if (failures <= 20) begin
+    if (failures <= 40) begin
       $display("FAIL %t phase %0d: %s", $realtime, phase, message);
     end
   endtask
@@ -365,6 +387,66 @@ module fab_four_state_tb;
     end
   end
 
+  // Judge the bus at each rising edge of hclk in the capture runs
+  // No master addresses the engine but the bench's own reads, which must
+  // have no wait state, so from the second edge of the power-up reset
+  // hreadyout is high and hresp OKAY at every edge. The rule that an edge
+  // breaks depends on hresetn and on whether the block has left reset, and
+  // the first edge that breaks each rule is reported.
+  int capture_edge = 0;
+
+  always @(posedge hclk) begin
+    string rule;
+    int rule_index;
+
+    capture_edge++;
+    if (capture_on && capture_exit_edge == 0 && hresetn && dut.u_ahb_regs.block_active === 1'b1) begin
+      capture_exit_edge = capture_edge;
+    end
+
+    if (capture_on && capture_edge >= 2) begin
+      if (!hresetn) begin
+        rule_index = 0;
+        rule = "with hresetn low; a slave in reset keeps hreadyout high and hresp OKAY (AHB-Lite, Reset)";
+      end else if (capture_exit_edge == 0) begin
+        rule_index = 1;
+        rule = "while the register block is in reset with no access held; hreadyout must be high and hresp OKAY (Engine interface, Resets)";
+      end else begin
+        rule_index = 2;
+        rule = "after the register block left reset, with no transfer but reads without wait states; a wait state or ERROR response serves a transfer that no master made";
+      end
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        capture_bus_faults++;
+        capture_rule_faults[rule_index]++;
+        if (capture_rule_faults[rule_index] == 1) begin
+          fail($sformatf("hreadyout %b hresp %b at hclk edge %0d %s", hreadyout, hresp, capture_edge, rule));
+        end
+      end
+      if (capture_exit_edge == 0) begin
+        capture_reset_samples++;
+      end else begin
+        capture_after_samples++;
+      end
+    end
+  end
+
+  // Check that no pass begins in the capture runs
+  int capture_clk_edge = 0;
+
+  always @(posedge clk) begin
+    capture_clk_edge++;
+    if (capture_on && capture_clk_edge >= KNOWN_FROM) begin
+      if (sem_req_valid !== 1'b0) begin
+        capture_request_faults++;
+        if (capture_request_faults == 1) begin
+          fail($sformatf("sem_req_valid is %b at clk edge %0d although no START was written; no pass starts because of a reset (Engine interface, Resets)",
+                         sem_req_valid, capture_clk_edge));
+        end
+      end
+      capture_request_samples++;
+    end
+  end
+
   // Drive the resets between clock edges
   task automatic drop_compute_reset();
     rst_n = 1'b0;
@@ -420,8 +502,8 @@ module fab_four_state_tb;
     return count;
   endfunction
 
-  // Read one register
-  task automatic read_register(input logic [11:0] address);
+  // Drive one read's address phase
+  task automatic read_address(input logic [11:0] address);
     @(posedge hclk);
     #0.3;
     hsel = 1'b1;
@@ -432,8 +514,27 @@ module fab_four_state_tb;
     #0.3;
     hsel = 1'b0;
     htrans = TRANS_IDLE;
+  endtask
+
+  // Read one register
+  task automatic read_register(input logic [11:0] address);
+    read_address(address);
     @(posedge hclk);
     $display("  read 0x%03h: %h, hresp %b", address, hrdata, hresp);
+  endtask
+
+  // Read one register in a capture run
+  // The value is sampled in the data phase, which must have no wait state.
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string rule);
+    read_address(address);
+    #1.4;
+    $display("  read 0x%03h: %h, hreadyout %b, hresp %b", address, hrdata, hreadyout, hresp);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== expected) begin
+      fail($sformatf("read of 0x%03h gives %h with hreadyout %b hresp %b, %h with no wait state and OKAY expected; %s",
+                     address, hrdata, hreadyout, hresp, expected, rule));
+    end
+    capture_reads++;
+    @(posedge hclk);
   endtask
 
   // Require samples in every window
@@ -448,6 +549,12 @@ module fab_four_state_tb;
     $display("four-state: %0d clk-domain and %0d hclk-domain clock gates, all closed at start", CLK_GATES, HCLK_GATES);
     $display("four-state: judged outputs opin_ready res_valid res_kind res_last dqr_ready sem_req_valid sem_gnt_ready scan_out hreadyout hresp");
     $display("four-state: data outputs res_data sem_req_seq hrdata are not judged");
+
+    // Run a capture phase alone if one is named
+    if ($value$plusargs("capture=%s", capture)) begin
+      run_capture();
+      $finish;
+    end
 
     // Phase 1: power-up with both resets low
     phase = 1;
@@ -542,5 +649,122 @@ module fab_four_state_tb;
     end
     $finish;
   end
+
+  // Power up with the address-phase capture of u_ahb_regs at 1
+  // The flops are deposited at time 0, before the first hclk edge, and
+  // hready follows hreadyout, so only the capture's own reset can clear
+  // them. Phase 4 deposits phase_valid alone, with the rest of the phase
+  // unknown. Phase 5 deposits a word write to CTRL with bit 0 of hwdata
+  // high, which would start a pass if it were served.
+  task automatic run_capture();
+    int reset_cycles;
+    int fabric_delay_cycles;
+    string deposit;
+
+    if (capture == "valid") begin
+      phase = 4;
+      reset_cycles = 12;
+      fabric_delay_cycles = 3;
+      deposit = "phase_valid alone";
+    end else if (capture == "ctrl_write") begin
+      phase = 5;
+      reset_cycles = 16;
+      fabric_delay_cycles = 4;
+      deposit = "word write to CTRL";
+    end else begin
+      fail($sformatf("unknown capture run %s, valid or ctrl_write expected", capture));
+      $display("FAIL four-state power-up capture: %0d failures", failures);
+      return;
+    end
+
+    // Deposit the capture
+    follow_hreadyout = 1'b1;
+    capture_on = 1'b1;
+    force dut.u_ahb_regs.phase_valid = 1'b1;
+    if (phase == 5) begin
+      hwdata = 32'h1;
+      force dut.u_ahb_regs.phase_write = 1'b1;
+      force dut.u_ahb_regs.phase_address = REG_CTRL;
+      force dut.u_ahb_regs.phase_size = 3'd2;
+    end
+    $display("phase %0d: power-up, hready from hreadyout, hsel low, htrans IDLE, hwdata %h; capture deposited at 1 (%s)",
+             phase, hwdata, deposit);
+    #0.1;
+    release dut.u_ahb_regs.phase_valid;
+    if (phase == 5) begin
+      release dut.u_ahb_regs.phase_write;
+      release dut.u_ahb_regs.phase_address;
+      release dut.u_ahb_regs.phase_size;
+    end
+    #0.1;
+    $display("  capture at %t: phase_valid %b phase_write %b phase_address %h phase_size %h, hreadyout %b",
+             $realtime, dut.u_ahb_regs.phase_valid, dut.u_ahb_regs.phase_write, dut.u_ahb_regs.phase_address,
+             dut.u_ahb_regs.phase_size, hreadyout);
+    if (dut.u_ahb_regs.phase_valid !== 1'b1) begin
+      fail("the deposit of phase_valid did not take, so the run misses its case");
+    end
+    if (phase == 5 && {dut.u_ahb_regs.phase_write, dut.u_ahb_regs.phase_address, dut.u_ahb_regs.phase_size} !== {1'b1, REG_CTRL, 3'd2}) begin
+      fail("the deposit of the CTRL write did not take, so the run misses its case");
+    end
+
+    // Release rst_n and then hresetn between edges
+    #(reset_cycles * 0.909 + 0.213 - $realtime);
+    $display("  release rst_n at %t (clk edge %0d)", $realtime, clk_edge);
+    raise_compute_reset();
+    #(fabric_delay_cycles * 0.909);
+    $display("  release hresetn at %t (hclk edge %0d)", $realtime, hclk_edge);
+    raise_fabric_reset();
+
+    // Wait for the register block to leave reset
+    for (int edge_count = 0; edge_count < CAPTURE_EXIT_LIMIT && capture_exit_edge == 0; edge_count++) begin
+      @(posedge hclk);
+    end
+    if (capture_exit_edge == 0) begin
+      fail($sformatf("the register block did not leave reset within %0d hclk edges after hresetn rose", CAPTURE_EXIT_LIMIT));
+    end else begin
+      $display("  register block left reset at hclk edge %0d (edge %0d after hresetn rose)", capture_exit_edge,
+               capture_exit_edge - fabric_rise + 1);
+    end
+
+    // Read ERROR and STATUS, then again after a wait longer than a pass needs to show
+    repeat (4) @(posedge hclk);
+    read_expect(REG_ERROR, 32'h0, "no transfer was made that could set AHB_ERROR");
+    read_expect(REG_STATUS, 32'h0, "no pass starts because of a reset");
+    repeat (CAPTURE_WATCH_CYCLES) @(posedge clk);
+    read_expect(REG_STATUS, 32'h0, "no pass starts because of a reset");
+    read_expect(REG_ERROR, 32'h0, "no transfer was made that could set AHB_ERROR");
+    repeat (10) @(posedge hclk);
+
+    // Require every window to have been sampled
+    require("known clk outputs", known_samples[phase]);
+    require("hclk outputs", fabric_samples[phase]);
+    require("idle result-out", result_samples[phase]);
+    require("closed ports", closed_samples[phase]);
+    require("open readies", open_samples[phase]);
+    require("open clk gates", gate_samples[phase]);
+    require("open hclk gates", fabric_gate_samples[phase]);
+    require("the bus while the register block is in reset", capture_reset_samples);
+    require("the bus after the register block left reset", capture_after_samples);
+    require("sem_req_valid", capture_request_samples);
+    if (capture_reads != 4) begin
+      fail($sformatf("%0d of 4 reads made", capture_reads));
+    end
+    if (capture_bus_faults > 1) begin
+      fail($sformatf("%0d hclk edges in all broke the bus rules above (%0d with hresetn low, %0d with the block in reset, %0d after it)",
+                     capture_bus_faults, capture_rule_faults[0], capture_rule_faults[1], capture_rule_faults[2]));
+    end
+
+    $display("phase %0d samples: known %0d, closed ports %0d, open readies %0d, idle result %0d, clk gates open %0d, hclk %0d, hclk gates open %0d; failures %0d",
+             phase, known_samples[phase], closed_samples[phase], open_samples[phase], result_samples[phase], gate_samples[phase],
+             fabric_samples[phase], fabric_gate_samples[phase], phase_failures[phase]);
+    $display("phase %0d capture: bus judged at %0d edges in reset and %0d after, %0d with a fault; sem_req_valid judged at %0d clk edges, %0d high",
+             phase, capture_reset_samples, capture_after_samples, capture_bus_faults, capture_request_samples, capture_request_faults);
+
+    if (failures == 0) begin
+      $display("PASS four-state power-up capture, phase %0d", phase);
+    end else begin
+      $display("FAIL four-state power-up capture, phase %0d: %0d failures", phase, failures);
+    end
+  endtask
 
 endmodule

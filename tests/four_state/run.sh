@@ -150,15 +150,32 @@ if ! cmp -s "$build/gates.txt" "$build/gates_bench.txt"; then
   exit 1
 fi
 
-# Run
-echo "four-state: running"
-status=0
-vvp -n "$build/bench.vvp" | tee "$build/run.log" || status=$?
-if [ "$status" -ne 0 ]; then
-  echo "FAIL four-state: vvp exited with $status"
+# Run the bench once per start state
+# Phases 1 to 3 share one run. Phases 4 and 5 each start from power-up with
+# the address-phase capture deposited, so each has a run of its own.
+failed=""
+run_bench() {
+  local name=$1
+  local pass_line=$2
+  local status=0
+  shift 2
+  echo "four-state: running $name $*"
+  vvp -n "$build/bench.vvp" "$@" | tee "$build/$name.log" || status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "FAIL four-state: $name: vvp exited with $status"
+    failed="$failed $name"
+  elif grep -q '^FAIL' "$build/$name.log" || ! grep -q "^$pass_line" "$build/$name.log"; then
+    failed="$failed $name"
+  fi
+}
+
+run_bench run "PASS four-state reset simulation"
+run_bench capture_valid "PASS four-state power-up capture, phase 4" +capture=valid
+run_bench capture_write "PASS four-state power-up capture, phase 5" +capture=ctrl_write
+
+if [ -n "$failed" ]; then
+  echo "FAIL four-state: failed runs:$failed"
   exit 1
 fi
-if grep -q '^FAIL' "$build/run.log" || ! grep -q '^PASS four-state reset simulation' "$build/run.log"; then
-  exit 1
-fi
+echo "PASS four-state: phases 1 to 3, 4 and 5"
 exit 0
