@@ -35,7 +35,7 @@ First review
        block's dV and dK phases overwrite unsent dK and dV
      - The scheduler holds a dQ phase until the staged dQ is merged, and a
        key block's first dV and dK phases until the previous dV and dK have
-       been sent; the interface page gives the bounds
+       been read for result-out; the interface page gives the bounds
      - ``+test=late_grant``, ``+test=resout_hold``
    * - DR-3
      - serious

@@ -309,8 +309,8 @@ steps or phases, while:
 When the outside is slower, the step scheduler waits at a phase boundary and
 never overwrites data in use. It holds a dQ phase until the staged dQ of the
 previous step has been merged, holds the dV phase of a key block's first step
-until the previous key block's dV has been sent, and holds its dK phase
-until the previous dK has been sent.
+until the previous key block's dV has left its memory for result-out, and
+holds its dK phase until the previous dK has left its memory the same way.
 
 Resets
 ------

@@ -287,7 +287,7 @@ memories, so nothing spills into S.
 
 The scheduler may hold the first issue of S (until the query buffer and key
 half are full), dV and dK (until the previous key block's dV or dK has been
-sent) and dQ (until the staged dQ is merged). A hold delays every access of
+read for result-out) and dQ (until the staged dQ is merged). A hold delays every access of
 the next phase and none of the ending phase. In every row above the ending
 phase's last access comes first, so a hold only widens the gap. dP never
 waits, so the P row 0 arrangement always meets the cycles above.
@@ -372,9 +372,10 @@ dK/dV result stream
 After the last dK result of a key block is written, the dK/dV access reads
 the 256 dV words and then the 256 dK words for result-out. It takes any
 cycle in which the pair has no result write and no preload read. The next
-key block's first dV phase is held until the dV block has been sent, and its
-first dK phase until the dK block has been sent, so in normal operation the
-stream has its pair to itself and the arbitration only guards it.
+key block's first dV phase is held until the dV block's last word has been
+read for result-out, and its first dK phase until the dK block's has, so in
+normal operation the stream has its pair to itself and the arbitration only
+guards it.
 
 How the schedule was checked
 ----------------------------
