@@ -25,7 +25,7 @@ signoff-engine: engine-final
 own-checks: tile-final engine-final
 	@status=0; \
 	for target in check-targets-tile check-targets-engine cell-checks-tile cell-checks-engine \
-	  stage-slack-tile scan-cut-proof flat-timing scan-shift-tile tile-latency four-state; do \
+	  stage-slack-tile scan-cut-proof flat-timing scan-shift-tile scan-shift-engine tile-latency four-state; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "== $$target: FAILED"; status=1; }; \
 	done; \

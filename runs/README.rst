@@ -35,3 +35,4 @@ The records below say what each run showed and what followed.
    engine_20
    engine_clock_study
    engine_26
+   engine_29

@@ -1,0 +1,81 @@
+Run engine-29: pass end and bus-reset capture
+=============================================
+
+Run engine-29 lays out the RTL of commit 049585b, which mends two faults of
+the top level:
+
+- A pass ended when the accumulator's owed flags cleared, which happens
+  when a dV or dK block's last beat passes into the result arbiter. The
+  arbiter still holds up to two beats (its output register and its skid
+  entry), so with result-out held, STATUS read DONE while ``res_valid`` was
+  high with the pass's last dK beat. The arbiter now flags a dV or dK
+  block's last beat from its arrival until result-out takes it
+  (``acc_last_held``, assertion ``a_one_last_held``), and the pass control
+  ends the pass only with that flag clear.
+- The register block's address-phase capture had no reset. A power-up
+  value of ``phase_valid`` at 1 held ``hreadyout`` low through the bus reset
+  (with ``hready`` taken from ``hreadyout`` the capture never reloads) and
+  was served as a transfer once the block left reset. ``phase_valid`` and
+  ``error_second`` now clear at every ``hclk`` edge that samples the raw
+  ``hresetn`` low. The sign-off configuration lists those two paths as a
+  crossing of their own, with its reason.
+
+Tests
+-----
+
+Each test fails on the RTL before the mend (commit 4cf3263) and passes on
+049585b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before the mend
+     - 049585b
+   * - bench ``pass_end`` (in ``resout_hold,pass_end``)
+     - 8 errors: STATUS 0x2 with dK beat 511 of 512 taken, then 510; a
+       configuration write and START got OKAY
+     - pass
+   * - bench ``power_up_capture``
+     - 10 errors: ``hreadyout`` low with ``hresetn`` low, an ERROR after 18
+       wait states, a CTRL write served as START
+     - pass
+   * - four-state phase 4 (``phase_valid`` at 1)
+     - 21 failures (``hreadyout`` unknown through the reset)
+     - pass
+   * - four-state phase 5 (a START write captured)
+     - 21 failures, STATUS 0x1 (a pass started)
+     - pass
+
+``signoff run signoff/engine.toml --only design,bench,coverage,mutants``
+on 049585b with the bench of aa5a9b4: design 14 of 14, bench 16 of 16,
+coverage 99.1% of lines and 98.5% of branches, mutants 29 of 30 (all) and
+19 of 20 (control), with the two survivors listed in the README. A copy of
+the register block whose ``error_second`` clears only on the synchronized
+reset passes the four-state simulation (its limits list it).
+
+Scan shift of the engine
+------------------------
+
+``make scan-shift-engine`` (now one of ``make signoff``'s own checks) on
+engine-29's stitched database (``build/engine/5_2_scan_chains.odb``, the
+engine of 049585b on the tile's placed database), 2 threads:
+
+::
+
+  scan-shift: tile passed in 202 s
+  scan-shift: 41 chains, 2 clock ports, 2 reset ports, 31 other buses tied or open
+  scan-shift: reset, then 6060 shift cycles: 2020 zeros, 2020 bits of runs, 2020 zeros
+  chain 32: length 1956 (expected 1956), inverts 0 (expected 0), 0 of 4104 bits wrong: PASS
+  chain 40: length 105 (expected 105), inverts 1 (expected 1), 0 of 5955 bits wrong: PASS
+  PASS scan shift: 41 chains
+  scan-shift: engine passed in 417 s
+
+The 32 tile chains run through models of the tile's four traced chains
+(1,678 to 1,679 bits), the eight top ``clk`` chains hold 1,950 to 1,956
+flops and the ``hclk`` chain 105. The same run with ``SCAN_FAULT=cross``,
+which swaps the scan inputs of two flops in chains 32 and 33, fails those
+two chains (``FAIL scan shift: 2 of 41 chains``, 382 s). ``make
+scan-cut-proof`` on the same databases passes both levels (41 of 41
+``scan_in`` ports reach 9 flop SI pins and 32 tile ``scan_in`` pins only;
+15,747 SE pins and 8 tile ``scan_en`` pins traced to ``scan_en``).
