@@ -238,4 +238,5 @@ Limits
   such a pass in STATUS, not on ``sem_req_valid``.
 * A copy in which ``error_second`` clears on the synchronized reset alone
   passes every phase, so the raw ``hresetn`` in that clear is not
-  covered here.
+  covered here. The test ``power_up_capture`` of the engine testbench
+  covers it.

@@ -89,7 +89,9 @@ Checks in every run
        by the fabric reset. A held access waits with ``hreadyout`` low and
        ``hresp`` OKAY through edge 7 after ``hresetn`` rises and stops
        waiting by edge 14. An ERROR response is one cycle with ``hreadyout``
-       low and ``hresp`` high, then one with both high.
+       low and ``hresp`` high, then one with both high, except that one whose
+       first cycle ends at the first edge with ``hresetn`` low ends at the
+       next edge with OKAY.
    * - Pass end
      - STATUS keeps BUSY until every result beat has arrived and then reads
        DONE alone. STEPS equals the steps of the pass. Every operand beat was
@@ -210,7 +212,9 @@ Runs
        is low (a write of size 7 to 0xFFF, then START). Each must end with
        OKAY and no wait state, and nothing of it may be served. A write in
        the first cycle after ``hresetn`` rises must still be held and take
-       effect. Then ``reset_fabric``, with ``hresetn`` alone at rest: every
+       effect. An ERROR response whose first cycle ends at edge 1 after
+       ``hresetn`` falls must end at edge 2 with OKAY. Then
+       ``reset_fabric``, with ``hresetn`` alone at rest: every
        register returns to its reset value; the first write and the first
        read after release, with ``hready`` driven high by another slave, are
        held until the register block leaves reset (by edge 14), then take
@@ -279,7 +283,7 @@ Not covered
   ``rst_n`` and ``hresetn`` at least 10 ps from a clock edge, so the RTL
   always takes the change at edge 1; the checks allow the later edge but no
   run produces it.
-* An access in flight when ``hresetn`` falls.
+* An access in flight when ``hresetn`` falls, other than an ERROR response.
 * A power-up in which the address-phase capture of the register block
   starts at 1. The bench cannot set it, so ``power_up_capture`` loads the
   capture only through the bus. The four-state reset simulation starts it

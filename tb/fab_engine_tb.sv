@@ -2504,6 +2504,78 @@ module fab_engine_tb;
     expect_no_pass({"after ", what, " in reset"});
   endtask
 
+  // Check hreadyout high and hresp OKAY at one hclk edge of a fabric reset
+  function automatic void expect_idle_response(input int edge_number, input string level, input string rule);
+    if (!hreadyout || hresp) begin
+      fail($sformatf("hreadyout %0b hresp %0b at hclk edge %0d after hresetn %s; %s", hreadyout, hresp, edge_number, level, rule));
+    end
+  endfunction
+
+  // Fabric reset alone in the first cycle of an ERROR response. hresetn
+  // falls 0.6 ns after the address phase of a write of size 7 completes,
+  // so the first ERROR cycle ends at edge 1. The offset is fixed to keep
+  // the random sequence of the tests that follow.
+  task automatic error_cut_by_reset();
+    string rule;
+    note("fabric reset in the first cycle of an ERROR response to a write of size 7 to QUERY_BLOCKS");
+    reg_write(REG_QUERY_BLOCKS, 32'h15, 1'b0, "QUERY_BLOCKS before the fabric reset");
+    u_ahb.set(0, 1'b1, 1'b1, REG_QUERY_BLOCKS, 32'h2A, 3'd7, TRANS_NONSEQ, 0);
+    fork
+      u_ahb.call(1);
+      begin
+        // Find the edge that completes the address phase
+        do begin
+          @(posedge hclk);
+        end while (!(hready && hsel && htrans == TRANS_NONSEQ));
+        #(0.3 * hclk_period_ns);
+        if (hreadyout || !hresp) begin
+          fail($sformatf("write of size 7: hreadyout %0b hresp %0b after its address phase, expected the first ERROR cycle",
+                         hreadyout, hresp));
+        end
+        hresetn = 1'b0;
+        note("hresetn asserted in the first ERROR cycle");
+
+        // Check the end of the response at edges 1 and 2
+        @(posedge hclk);
+        if (hreadyout || !hresp) begin
+          fail($sformatf("hreadyout %0b hresp %0b at hclk edge 1 after hresetn fell, expected the first ERROR cycle to end there",
+                         hreadyout, hresp));
+        end
+        @(posedge hclk);
+        expect_idle_response(2, "fell", "an ERROR response whose first cycle ends at edge 1 ends at edge 2 with hreadyout high and hresp OKAY");
+
+        // Check the idle response until the block has left reset
+        rule = "with no access made, hreadyout is high and hresp OKAY from edge 2 after hresetn falls until the block leaves reset";
+        for (int edge_number = 3; edge_number <= 6; edge_number++) begin
+          @(posedge hclk);
+          expect_idle_response(edge_number, "fell", rule);
+        end
+        #(0.3 * hclk_period_ns);
+        hresetn = 1'b1;
+        note("hresetn released");
+        status_at_rest = 32'h0;
+        for (int edge_number = 1; edge_number <= 20; edge_number++) begin
+          @(posedge hclk);
+          expect_idle_response(edge_number, "rose", rule);
+        end
+      end
+    join
+    note($sformatf("write of size 7 cut by hresetn ended: %s, %0d wait states, %s", response_name(u_ahb.list_error[0]),
+                   u_ahb.list_waits[0], u_ahb.list_cut[0] ? "first ERROR cycle at edge 1" : "not cut by the reset"));
+    if (!u_ahb.list_cut[0]) begin
+      fail("the first ERROR cycle of the write of size 7 did not end at hclk edge 1 after hresetn fell, so the case was not made");
+    end else if (u_ahb.list_error[0] || u_ahb.list_waits[0] != 0) begin
+      fail($sformatf("the write of size 7 cut by hresetn ended with %s after %0d wait states; it must end at edge 2 with OKAY",
+                     response_name(u_ahb.list_error[0]), u_ahb.list_waits[0]));
+    end
+
+    // The block comes out of the fabric reset with its reset values
+    reg_expect(REG_QUERY_BLOCKS, 32'h0, "QUERY_BLOCKS after the fabric reset that cut an ERROR response");
+    reg_expect(REG_ERROR, 32'h0, "ERROR after the fabric reset that cut an ERROR response; the reset clears AHB_ERROR");
+    capture_watch_summary("ERROR response cut by the fabric reset");
+    expect_no_pass("after the ERROR response cut by the fabric reset");
+  endtask
+
   // Power-up with the engine as the bus's only slave, so that hready is
   // its own hreadyout from the start. The address-phase capture comes up
   // holding an access only from some random starts, so address phases that
@@ -2557,6 +2629,7 @@ module fab_engine_tb;
     reg_write(REG_QUERY_BLOCKS, 32'h0, 1'b0, "QUERY_BLOCKS back to 0");
     capture_watch_summary("held access");
     expect_no_pass("after the held access");
+    error_cut_by_reset();
     capture_watch_on = 1'b0;
     u_ahb.only_slave = 1'b0;
   endtask

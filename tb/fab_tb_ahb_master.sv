@@ -36,6 +36,7 @@ module fab_tb_ahb_master (
   logic [31:0] list_rdata [MOST];
   bit          list_error [MOST];
   int          list_waits [MOST];
+  bit          list_cut [MOST];
 
   // Bus state: which slave owns the data phase. With only_slave set the
   // engine is the bus's only slave, so hready is its own hreadyout.
@@ -76,6 +77,7 @@ module fab_tb_ahb_master (
       list_rdata[index] = 32'h0;
       list_error[index] = 1'b0;
       list_waits[index] = 0;
+      list_cut[index] = 1'b0;
     end
   end
 
@@ -188,21 +190,30 @@ module fab_tb_ahb_master (
   // Run list entries 0 to count-1 back to back, pipelined. The master
   // samples at the rising edge and drives after the falling edge, since the
   // simulator runs a nonblocking assignment of a task as a blocking one.
+  // An ERROR response whose first cycle ends at the first edge that samples
+  // hresetn low is cut by the reset, and must end at the next edge with OKAY.
   task automatic run(input int count);
     int address_index;
     int data_index;
     int other_left;
     bit error_first;
+    bit error_cut;
+    bit hresetn_before;
+    bit hresetn_now;
     address_index = 0;
     data_index = -1;
     other_left = 0;
     error_first = 1'b0;
+    error_cut = 1'b0;
+    hresetn_now = hresetn;
     if (hclk) begin
       @(negedge hclk);
     end
     drive_address(0);
     forever begin
+      hresetn_before = hresetn_now;
       @(posedge hclk);
+      hresetn_now = hresetn;
       if (hready) begin
         // Complete the data phase
         if (data_index >= 0) begin
@@ -211,10 +222,15 @@ module fab_tb_ahb_master (
             if (hresp && !error_first) begin
               fail($sformatf("transfer to 0x%03h: ERROR response without its first cycle", list_addr[data_index]));
             end
-            if (!hresp && error_first) begin
+            if (hresp && error_cut) begin
+              fail($sformatf("transfer to 0x%03h: ERROR response whose first cycle ended at hclk edge 1 after hresetn fell ended at edge 2 with ERROR; it must end there with OKAY",
+                             list_addr[data_index]));
+            end
+            if (!hresp && error_first && !error_cut) begin
               fail($sformatf("transfer to 0x%03h: first ERROR cycle followed by OKAY", list_addr[data_index]));
             end
             list_error[data_index] = hresp;
+            list_cut[data_index] = error_cut;
           end else begin
             list_error[data_index] = 1'b0;
           end
@@ -223,6 +239,7 @@ module fab_tb_ahb_master (
         // Take the next address phase
         data_index = -1;
         error_first = 1'b0;
+        error_cut = 1'b0;
         if (address_index < count) begin
           data_index = address_index;
           address_index++;
@@ -250,8 +267,12 @@ module fab_tb_ahb_master (
               fail($sformatf("transfer to 0x%03h: ERROR first cycle repeated", list_addr[data_index]));
             end
             error_first = 1'b1;
+            error_cut = !hresetn_now && hresetn_before;
           end else begin
-            if (error_first) begin
+            if (error_first && error_cut) begin
+              fail($sformatf("transfer to 0x%03h: ERROR response whose first cycle ended at hclk edge 1 after hresetn fell still waits at edge 2; it must end there with hreadyout high and hresp OKAY",
+                             list_addr[data_index]));
+            end else if (error_first) begin
               fail($sformatf("transfer to 0x%03h: ERROR first cycle not followed by the second", list_addr[data_index]));
             end
             list_waits[data_index]++;
