@@ -79,3 +79,39 @@ two chains (``FAIL scan shift: 2 of 41 chains``, 382 s). ``make
 scan-cut-proof`` on the same databases passes both levels (41 of 41
 ``scan_in`` ports reach 9 flop SI pins and 32 tile ``scan_in`` pins only;
 15,747 SE pins and 8 tile ``scan_en`` pins traced to ``scan_en``).
+
+Layout to global routing
+------------------------
+
+Engine-29 runs the flow of 755595f from synthesis, 3 threads beside the
+tile's routing stage, on this machine's tile: its early abstract and the
+views of its clock stage (8 threads, the tile flow of a2f65c0). Only the
+RTL differs from engine-28, which had 6 threads.
+
+======================  =====================  ======================
+Figure                  engine-28              engine-29
+======================  =====================  ======================
+place (ideal clock)     +0.8 ps                +1.9 ps
+clock tree: setup       -45.4 ps (-1.48 ns)    -40.4 ps (-0.28 ns)
+clock tree: hold FF     -2.5 ps                -0.4 ps
+global route: setup     -245.0 ps (-38.1 ns)   -180.4 ps (-13.2 ns)
+global route: hold FF   -14.8 ps               -82.2 ps (-5.41 ns)
+global route: overflow  1,640                  1,777 (M3 809, M5 492)
+======================  =====================  ======================
+
+The worst setup paths are still engine-28's: 18 of the stage report's 20
+worst start at ``return_dk_copy[0]``, the one flop that synthesis made of
+the eight copies, and end at ``acc_out_data`` and ``tail_data``
+(-180.4 ps). The loader's ``head_key`` into ``write_kv_we[0]`` reads
+-146.1 ps. Hold at FF is led by the P and dS memories' address and write
+registers into those memories (-82.2 ps). After the tree the registers sit
+at 435.3 to 662.5 ps (mean 647.2 ps), the memories at 607.3 to 641.1 ps
+and the tile pins at 435.3 to 451.3 ps, on placement parasitics, each about
+88 ps later than in engine-27; the cause is not studied.
+
+``signoff run signoff/engine.toml --only crossings,structure`` on the
+clock stage's database passes both checks; the new ``hresetn`` entry is
+taken on its reason (``listed with a reason, and not verified:
+other/hresetn``). The early run on the synthesis netlist is in the table
+of the README. No detailed routing: overflow and setup are far from the
+point at which it would pay.

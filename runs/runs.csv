@@ -83,3 +83,6 @@ engine-27,engine,245556d (each enable copy a module of its own) with the flow of
 engine-27,engine,245556d (each enable copy a module of its own) with the flow of a2f65c0; tile early abstract and tile-16's clock-stage views,global route,-126.2,-5522.4,-45.2,1269,,,,"overflow 1269 (M5 647, M3 331, M6 222); FF setup -58.4 ps; no merge-tree gate or acc_out_ready path among the stage report's 20 worst; worst: the P and dS memories into tile 0's scalar register 0.4 of the way (-126.2 ps, the memory clock 722.5 ps against the register's 523.0 ps, 240 ps of memory read and about 430 ps of wire), return_dk into acc_out_data (-95.5 ps, about 400 ps of select buffers), tile 1's preload register from the dV memory (-93.5 ps), tile 5's scalar register at its pins (-81.9 ps), res_ready into dq_sent (-74.2 ps); hold at FF: tile 7 and the P and dS memories' address registers into those memories (-45.2 ps); runs/engine_26.rst"
 tile-16,tile,1737518 (flow of a2f65c0: ECO slew repair with a 20% margin),ECO (stopped),20.1,,10.0,,,,,"ECO stage on tile-16's routed database, 12 threads: 79 slew violations found with the margin (67 buffers), setup -31.6 to +20.1 ps, hold to +10.0 ps (293 hold buffers); 362 cells added, 38 resized, 52 swapped; 4,560 nets dropped; detailed routing stopped twice at a pin without an access point (DRT-1231): in pass 0 at source_a_0[1]/D of lane 7 (after 45 minutes) and, on the retry, in pass 1 at out_data[14]/SI (pass 0 had left 42,322 markers, fresh routing 27,476); stopped before the third attempt, no database; runs/tile_clock_study.rst"
 engine-28,engine,755595f (eight copies of return_dk written as one vector register; scalar registers within about 225 um of the memories; tile 1's preload half way); tile early abstract and tile-16's clock-stage views,global route,-245.0,-38104.1,-14.8,1640,,,,"6 threads from synthesis; place +0.8 ps, clock tree -45.4 ps (TNS -1.48 ns); the eight return_dk copies came out of synthesis as one flop (return_dk_copy[0]) and lead the 20 worst paths into acc_out_data; not the reference; runs/engine_26.rst"
+engine-29,engine,"049585b (a pass ends once result-out takes its last dV or dK beat; the address-phase capture clears while hresetn is low) with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile (8 threads, flow of a2f65c0)",place,1.9,0.0,19.8,,,15094.5,90224,3 threads from synthesis beside the tile's routing stage (12 threads); top cells 77791 after synthesis; runs/engine_29.rst
+engine-29,engine,049585b with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile,clock tree,-40.4,-284.0,-0.4,,,16963.0,103979,"registers of clk 435.3-662.5 ps (mean 647.2), memories 607.3-641.1 ps, tile pins 435.3-451.3 ps on placement parasitics, about 88 ps later throughout than engine-27's (not studied); FF setup +150.0 ps"
+engine-29,engine,049585b with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile,global route,-180.4,-13164.1,-82.2,1777,,,,"overflow 1777 (M3 809, M5 492, M6 174, M7 174); FF setup -50.6 ps; hold -82.2 ps at FF (TNS -5.41 ns) from the P and dS memories' address registers into those memories; worst setup: return_dk_copy[0] (the eight copies of 755595f merged by synthesis into one flop) into acc_out_data and tail_data (-180.4 ps, 18 of the 20 worst), the loader's head_key into write_kv_we[0] (-146.1 ps); scan shift of the stitched database passes all 41 chains; no detailed routing"

@@ -44,16 +44,24 @@ records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
 reads as tile-11 and engine-20 did). Run tile-16 (the clock stage with a
-10 ps hold margin, commit 3b29f5f's flow) is routed clean on this machine
-and has the tile's latest whole sign-off verdict (2026-12-23); runs
+10 ps hold margin, commit 3b29f5f's flow) was routed clean and has the
+tile's latest whole sign-off verdict (2026-12-23); that machine was replaced
+too, and its build folder with it. Runs
 engine-24 and engine-25 try the feed registers' places (commit 27484ed). Runs engine-26 to engine-28 try the RTL
 changes for cross-die control paths (`runs/engine_26.rst`): engine-27
 (commit 245556d) reads -126.2 ps (TNS -5.52 ns) on global-route
 parasitics against engine-25's -160.6 ps; engine-28's select copies were
-merged by synthesis into one flop, and it reads -245.0 ps.
+merged by synthesis into one flop, and it reads -245.0 ps. Run engine-29
+lays out the RTL that sign-off now judges (commit 049585b, the pass end and
+the bus-reset capture) on this machine's tile, built again to its clock
+stage: -180.4 ps (TNS -13.2 ns), hold -82.2 ps at FF and overflow 1,777 on
+global-route parasitics, led by the merged select copy; its stitched
+database shifts clean through all 41 chains (`runs/engine_29.rst`). The
+tile is not routed on this machine yet, so no level has a finished
+database here.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
-report, a review or a failing test. Eight changes since. Commit fde0dce
+report, a review or a failing test. Nine changes since. Commit fde0dce
 takes the merge tree's clock-gate enable from a register (the clock-tree
 report of run engine-10, whose worst path it was, and flat timing's worst
 path, -384.4 ps). Commit 8ba30d6 gives the merge tree's pair adders four
@@ -84,7 +92,13 @@ east; commit 245556d makes each enable copy a module of its own, since the
 place stage of run engine-26 shared their cone at the west end (-292.9 ps);
 commit 755595f gives the accumulator eight copies of the returned
 beat's select, since run engine-27's global route missed by 95.5 ps through
-its 256-bit tree (`runs/engine_26.rst`).
+its 256-bit tree (`runs/engine_26.rst`). Commit 049585b mends two faults,
+each with a test that failed before it (`runs/engine_29.rst`): a pass now
+ends only once result-out has taken its last dV or dK beat (bench
+`pass_end`), and the register block's address-phase capture clears while
+`hresetn` is low, so that `hreadyout` stays high through the bus reset from
+any power-up state and no transfer is served that no master made (bench
+`power_up_capture`, four-state phases 4 and 5).
 Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 
 | Target (specification) | Limit | Measured | Source |
@@ -93,15 +107,15 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-25 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since); tile-16 routed clean: -31.6 ps (TNS -0.55 ns) at SS, +157.1 ps at FF, hold -19.6 ps at FF in the flow, extracted, before any ECO; its whole sign-off run reads -31.6 ps at SS (met at TT and FF) and hold -14.6 ps at FF | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
-| Testbench runs | all pass | 16 of 16 bench items (commit 97e789c, and at 3fa1ee3 with compute resets in the dQ fill and the dV phase) | `signoff run signoff/engine.toml`, bench check |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20; engine 29 of 30 and 19 of 20 (97e789c, and at 3fa1ee3) | mutants check on both levels |
-| Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.4% (3fa1ee3: 99.1% and 98.4%) | coverage check on both levels |
+| Testbench runs | all pass | 16 of 16 bench items at 049585b (bench of aa5a9b4, with the tests `pass_end` and `power_up_capture`); before, at 97e789c and 3fa1ee3 | `signoff run signoff/engine.toml`, bench check |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20 (97e789c); engine 29 of 30 and 19 of 20 (97e789c, 3fa1ee3 and 049585b) | mutants check on both levels |
+| Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.5% at 049585b (3fa1ee3: 99.1% and 98.4%) | coverage check on both levels |
 | Lanes per tile | 12 to 24 | 16 | first synthesis, plan page |
 | Tile latency, same in every tile and phase | at most 13 cycles | 13 in all 40 tile and phase pairs | `make tile-latency` (in CI) |
 | Tile shape and starting utilization | 1.5:1 at 60% | 137.32 x 91.53 um, 59.5% at placement | run tile-6 |
 | Tile signal pins on the spine-facing edge | all | 795 of 795 on the north edge | `make check-targets-tile` |
 | Top channels between tiles | at most 12 um | 10.71 to 10.85 um | runs engine-4 to engine-10, floorplan report |
-| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,678 at most; top 8 x 1,876 at most on clk and 1 x 105 on hclk | runs tile-4 and engine-9, chain reports |
+| Scan chains | at most 2,000 flops, one clock each | tile 4 x 1,679 at most; top 8 x 1,956 at most on clk and 1 x 105 on hclk, each shifted clean | run engine-29's chain report and scan shift (runs tile-4 and engine-9: 1,678 and 1,876) |
 | SLVT share | at most 28% | tile 19.3%; engine 20.1% routed (engine-11 21.2% after its tree) | runs tile-6, engine-10 and engine-11 |
 | Tile cells (size check) | 72,000 logic cells | 53,400 placed, 58,560 with the clock tree and hold buffers | run tile-6 |
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
@@ -128,7 +142,8 @@ are estimates.
   freeze at commit 97e789c, and the changes since with their reasons (see
   Status).
 - The engine's self-checking testbench, written from the specification:
-  twelve runs, all passing, with the workload at 128 products per cycle.
+  twelve runs of fourteen tests, all passing, with the workload at 128
+  products per cycle.
   Mutants at both levels are over their bars; the survivors are listed under
   Open. Gate-level runs pass at both levels (tile 24 of 24; engine 24 of 24
   on run engine-10's synthesis and final netlists), and the final engine
@@ -159,9 +174,10 @@ are estimates.
   tile rows and orientation, pins facing the spine, channels 10.71 to
   10.85 um: pass), stage slack (tile: fails, listed) and flat timing
   (measured: fails insertion and skew, listed). The four-state reset
-  simulation and the tile latency check run in CI; the scan shift through
-  every chain and the scan-cut proof ran on the stitched and placed
-  databases of earlier runs.
+  simulation and the tile latency check run in CI. `make signoff` runs the
+  scan shift through every chain of both levels and the scan-cut proof;
+  both pass on run engine-29's stitched engine (41 chains, commit 049585b)
+  and the placed tile (`runs/engine_29.rst`).
 
 ### Open
 
@@ -234,8 +250,21 @@ are estimates.
   -160.6 ps, at 193 `acc_out_data` endpoints and the three head-gate enables; one reset copy into the merge tree's gate
   copies 600 um east, -153.3 ps) and tiles 4 and 5's scalar registers
   (-134.8 ps, a detour in the spine). These need the logic's place or a
-  register stage (an RTL change with this report as its reason). No
-  detailed routing on these: timing is not near met.
+  register stage (an RTL change with this report as its reason). Runs
+  engine-26 to engine-28 made those changes (`runs/engine_26.rst`):
+  engine-27 reads -126.2 ps (TNS -5.52 ns), led by the P and dS memories
+  into tile 0's scalar register with the memory clock about 200 ps after
+  the register's; engine-28's eight copies of the returned beat's select
+  came out of synthesis as one flop (-245.0 ps). Run engine-29 (commit
+  049585b) reads -180.4 ps (TNS -13.2 ns), hold -82.2 ps at FF (the P and
+  dS memories' address registers) and overflow 1,777, still led by that
+  flop (`runs/engine_29.rst`). No detailed routing on these: timing is not
+  near met.
+- The engine of commit 049585b has no finished database: its new
+  `hresetn` crossing passed the crossings and structure checks on run
+  engine-29's clock-stage database only, and every check that needs the
+  routed engine (slack, routing, drc, lvs, electrical, clocks, ir,
+  macros, levels) still reports on run engine-10's older RTL.
 - The engine's routing and physical checks (run engine-10): one bounded pass
   of detailed routing left 163,709 markers; sign-off's routing check was
   still in its strips of the die when work stopped, and two LVS runs beside
