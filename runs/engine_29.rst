@@ -112,6 +112,9 @@ and the tile pins at 435.3 to 451.3 ps, on placement parasitics, each about
 ``signoff run signoff/engine.toml --only crossings,structure`` on the
 clock stage's database passes both checks; the new ``hresetn`` entry is
 taken on its reason (``listed with a reason, and not verified:
-other/hresetn``). The early run on the synthesis netlist is in the table
-of the README. No detailed routing: overflow and setup are far from the
+other/hresetn``). The early run on the synthesis netlist (``signoff run
+signoff/engine.toml --early build/engine/1_synth.v -D
+tile_views=build/tile/early``) passes lock, constrained (19 of 19), sdc
+(21 of 21) and exceptions (3 of 3), with the note that ``hresetn`` and
+``rst_n`` are timed by their ``set_max_delay`` alone. No detailed routing: overflow and setup are far from the
 point at which it would pay.
