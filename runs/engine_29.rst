@@ -48,11 +48,14 @@ Each test fails on the RTL before the mend (commit 4cf3263) and passes on
      - pass
 
 ``signoff run signoff/engine.toml --only design,bench,coverage,mutants``
-on 049585b with the bench of aa5a9b4: design 14 of 14, bench 16 of 16,
-coverage 99.1% of lines and 98.5% of branches, mutants 29 of 30 (all) and
-19 of 20 (control), with the two survivors listed in the README. A copy of
-the register block whose ``error_second`` clears only on the synchronized
-reset passes the four-state simulation (its limits list it).
+on 049585b with the bench of aa5a9b4, and again with that of f97ede6:
+design 14 of 14, bench 16 of 16, coverage 99.1% of lines and 98.5% of
+branches, mutants 29 of 30 (all) and 19 of 20 (control), with the two
+survivors listed in the README. A copy of the register block whose
+``error_second`` clears only on the synchronized reset passes the
+four-state simulation (its limits list it) and fails the bench of f97ede6,
+whose ``power_up_capture`` cuts an ERROR response with ``hresetn``
+(3 errors).
 
 Scan shift of the engine
 ------------------------

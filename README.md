@@ -107,7 +107,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-25 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since); tile-16 routed clean: -31.6 ps (TNS -0.55 ns) at SS, +157.1 ps at FF, hold -19.6 ps at FF in the flow, extracted, before any ECO; its whole sign-off run reads -31.6 ps at SS (met at TT and FF) and hold -14.6 ps at FF | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
-| Testbench runs | all pass | 16 of 16 bench items at 049585b (bench of aa5a9b4, with the tests `pass_end` and `power_up_capture`); before, at 97e789c and 3fa1ee3 | `signoff run signoff/engine.toml`, bench check |
+| Testbench runs | all pass | 16 of 16 bench items at 049585b (bench of f97ede6, with the tests `pass_end` and `power_up_capture`); before, at 97e789c and 3fa1ee3 | `signoff run signoff/engine.toml`, bench check |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | tile 29 of 30 and 20 of 20 (97e789c); engine 29 of 30 and 19 of 20 (97e789c, 3fa1ee3 and 049585b) | mutants check on both levels |
 | Coverage of lines and branches | 90% | tile 99.3% and 97.9%; engine 99.1% and 98.5% at 049585b (3fa1ee3: 99.1% and 98.4%) | coverage check on both levels |
 | Lanes per tile | 12 to 24 | 16 | first synthesis, plan page |
