@@ -36,3 +36,4 @@ The records below say what each run showed and what followed.
    engine_clock_study
    engine_26
    engine_29
+   tile_20

@@ -86,3 +86,6 @@ engine-28,engine,755595f (eight copies of return_dk written as one vector regist
 engine-29,engine,"049585b (a pass ends once result-out takes its last dV or dK beat; the address-phase capture clears while hresetn is low) with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile (8 threads, flow of a2f65c0)",place,1.9,0.0,19.8,,,15094.5,90224,3 threads from synthesis beside the tile's routing stage (12 threads); top cells 77791 after synthesis; runs/engine_29.rst
 engine-29,engine,049585b with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile,clock tree,-40.4,-284.0,-0.4,,,16963.0,103979,"registers of clk 435.3-662.5 ps (mean 647.2), memories 607.3-641.1 ps, tile pins 435.3-451.3 ps on placement parasitics, about 88 ps later throughout than engine-27's (not studied); FF setup +150.0 ps"
 engine-29,engine,049585b with the flow of 755595f; tile early abstract and clock-stage views of this machine's tile,global route,-180.4,-13164.1,-82.2,1777,,,,"overflow 1777 (M3 809, M5 492, M6 174, M7 174); FF setup -50.6 ps; hold -82.2 ps at FF (TNS -5.41 ns) from the P and dS memories' address registers into those memories; worst setup: return_dk_copy[0] (the eight copies of 755595f merged by synthesis into one flop) into acc_out_data and tail_data (-180.4 ps, 18 of the 20 worst), the loader's head_key into write_kv_we[0] (-146.1 ps); scan shift of the stitched database passes all 41 chains; no detailed routing"
+tile-20,tile,1737518 (tile flow of a2f65c0),clock tree,-14.7,-622.3,10.0,,,8139.6,58396,built again on a new machine from synthesis (8 threads); the same figures as tile-16's clock stage; utilization 65.6%; runs/tile_20.rst
+tile-20,tile,1737518 (tile flow of a2f65c0),route,-34.7,-743.3,-19.2,0,0,,59913,"routing stage from the clock stage, 12 threads with jemalloc (peak 18.8 GB), 103 minutes beside engine-29; ten passes (27362 7057 6053 513 112 29 6 5 5 0 markers), no antenna violations; FF setup +153.8 ps; hold -12.6 ps at SS and -19.2 ps at FF; finished from the routed database (59913 cells, 101.3 MB GDS); runs/tile_20.rst"
+tile-20,tile,1737518 (tile flow of a2f65c0),sign-off (full),-34.7,,-13.0,0,0,,,"whole sign-off run before any ECO (-j 4, 29 minutes) at commit 5b2069f: SIGNOFF OPEN, 24 checks passed; open slack (setup -34.7 ps SS at 50 endpoints; hold -13.0 ps FF at 2 endpoints, scan_in[0]) and electrical (slew at 61 pins at SS, worst 476.4 ps); stage balance 142.3 ps (own check, fails); runs/excerpts/tile_20_signoff.txt"

@@ -9,10 +9,10 @@ tile,core_area_um2,12399.1
 tile,die_area_um2,12645.8
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,-0.014624
+tile,hold_slack_ns,-0.012973
 tile,period_ns,0.909
-tile,power_mw,20.2815
-tile,setup_slack_ns,-0.031621
+tile,power_mw,20.2875
+tile,setup_slack_ns,-0.03467
 tile,synth_cells,52962
 tile,timed_endpoints,27462
-tile,wire_length_um,341369
+tile,wire_length_um,341460

@@ -12,7 +12,7 @@ register block.
 ![Engine after placement, run engine-20 (`make engine-picture`): cell density over the tiles (large
 blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
-![Tile routed, run tile-16 (`make tile-picture`, from the final database before any ECO): cell
+![Tile routed, run tile-20 (`make TILE_FINAL_FROM=route tile-picture`, from the final database before any ECO): cell
 density over the 138 x 92 um tile](doc/tile_final.png)
 
 ## Status
@@ -39,7 +39,7 @@ frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
 which did not end, and drc, which could not run (see Open). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 755595f (33.0 minutes); later commits change
+last changed it. CI passed on a clean clone of 5b2069f (22.6 minutes); later commits change
 records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
