@@ -33,7 +33,8 @@ abstract in the floorplan and tile views from its clock stage
 (`runs/engine_14.rst`); run engine-20 is the first on the routed tile's
 abstract and views, and has the L/D memory in the south band between
 columns 1 and 2 (commit 3341a3b, `runs/engine_20.rst`). No level is signed
-off: the routed tile of run tile-16 has its GDS, views and a whole sign-off
+off: the routed tile of run tile-20 (the tile built again on this
+machine, `runs/tile_20.rst`) has its GDS, views and a whole sign-off
 verdict with slack and electrical open; the engine (run engine-10,
 frozen RTL) is routed with one bounded pass of detailed routing and has its
 GDS, its views and sign-off verdicts on every check but routing and lvs,
@@ -124,8 +125,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068 | runs engine-10 to engine-25; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
-| Full sign-off, tile | SIGNOFF PASS | run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
@@ -157,9 +158,9 @@ are estimates.
 - The engine placed on its floorplan within the placement aim: run engine-9
   (RTL 97e789c) at +11.4 ps, run engine-11 (fde0dce) at -0.0 ps on
   placement parasitics.
-- Both levels to GDS from committed scripts: the tile (run tile-16, routed
-  clean, with a whole `signoff run` verdict; before it runs tile-11 and
-  tile-13 routed clean, and run tile-6 with detailed routing bounded to
+- Both levels to GDS from committed scripts: the tile (run tile-20, routed
+  clean, with a whole `signoff run` verdict; before it runs tile-11,
+  tile-13 and tile-16 routed clean, and run tile-6 with detailed routing bounded to
   five passes) and the engine (run engine-10: own clock tree, global routing,
   detailed routing bounded to one pass, fill, net names made distinct, a GDS
   with the tile's GDS in it, and sign-off verdicts on all checks but
@@ -302,7 +303,12 @@ are estimates.
   306 to 353 ps. The tile's tree (the plan's budget is 200 ps; trials
   reach 215.5 ps mean with ICGx2 gates and a BUFx16f tree,
   `runs/tile_clock_study.rst`) and a faster trunk both have to give.
-- The tile's timing and slew. Run tile-16 (the clock stage with a 10 ps
+- The tile's timing and slew. Run tile-20, the same flow built again on
+  this machine, routed clean in ten passes and 103 minutes; its whole
+  sign-off run reads setup -34.7 ps at SS (50 endpoints), hold -13.0 ps at
+  FF at the same `scan_in[0]` path and 61 slew pins over 320 ps at SS
+  (worst 476.4 ps), and its stage-slack table spreads 142.3 ps
+  (`runs/tile_20.rst`). Run tile-16 (the clock stage with a 10 ps
   hold margin on its global route, 336 hold buffers) routed clean in ten
   passes and 3 hours 42 minutes at 12 threads (peak 18.4 GB). Its whole
   sign-off run, before any ECO, reads setup -31.6 ps at SS (44 endpoints,
