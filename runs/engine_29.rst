@@ -121,3 +121,20 @@ tile_views=build/tile/early``) passes lock, constrained (19 of 19), sdc
 (21 of 21) and exceptions (3 of 3), with the note that ``hresetn`` and
 ``rst_n`` are timed by their ``set_max_delay`` alone. No detailed routing: overflow and setup are far from the
 point at which it would pay.
+
+Engine-30: the same engine on the routed tile
+---------------------------------------------
+
+Engine-30 repeats engine-29 from its synthesis (4 threads) with the routed
+tile of run tile-20: its LEF in the floorplan and its final views in the
+clock and routing stages, as sign-off needs. Placement reads the early
+views as before and is engine-29's (+1.9 ps). After the tree: -40.1 ps
+(TNS -0.28 ns), hold -0.2 ps at FF, tile pins at 444.2 to 457.2 ps. On
+global-route parasitics: setup -157.9 ps (TNS -13.1 ns), -15.6 ps at FF,
+hold +4.2 ps at SS and -83.8 ps at FF (TNS -3.79 ns), overflow 1,732
+(M3 814, M5 648, M6 162). The stage report's 20 worst are 17 paths from
+``return_dk_copy[0]`` and three from the result arbiter's
+``acc_out_ready`` into the accumulator's tail gate (-155.0 ps); hold is
+still led by the P and dS memories' address registers. ``make
+scan-shift-engine`` on engine-30's stitched database passes all 41 chains
+(305 s). No detailed routing.

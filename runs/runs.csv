@@ -89,3 +89,5 @@ engine-29,engine,049585b with the flow of 755595f; tile early abstract and clock
 tile-20,tile,1737518 (tile flow of a2f65c0),clock tree,-14.7,-622.3,10.0,,,8139.6,58396,built again on a new machine from synthesis (8 threads); the same figures as tile-16's clock stage; utilization 65.6%; runs/tile_20.rst
 tile-20,tile,1737518 (tile flow of a2f65c0),route,-34.7,-743.3,-19.2,0,0,,59913,"routing stage from the clock stage, 12 threads with jemalloc (peak 18.8 GB), 103 minutes beside engine-29; ten passes (27362 7057 6053 513 112 29 6 5 5 0 markers), no antenna violations; FF setup +153.8 ps; hold -12.6 ps at SS and -19.2 ps at FF; finished from the routed database (59913 cells, 101.3 MB GDS); runs/tile_20.rst"
 tile-20,tile,1737518 (tile flow of a2f65c0),sign-off (full),-34.7,,-13.0,0,0,,,"whole sign-off run before any ECO (-j 4, 29 minutes) at commit 5b2069f: SIGNOFF OPEN, 24 checks passed; open slack (setup -34.7 ps SS at 50 endpoints; hold -13.0 ps FF at 2 endpoints, scan_in[0]) and electrical (slew at 61 pins at SS, worst 476.4 ps); stage balance 142.3 ps (own check, fails); runs/excerpts/tile_20_signoff.txt"
+engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF in the floorplan and its final views from the clock stage on,clock tree,-40.1,-280.3,-0.2,,,,,"from engine-29's synthesis (4 threads); placement as engine-29 (+1.9 ps); registers 444.2-662.5 ps (mean 647.2), memories 607.2-641.1 ps, tile pins 444.2-457.2 ps on placement parasitics; runs/engine_29.rst"
+engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF in the floorplan and its final views from the clock stage on,global route,-157.9,-13052.4,-83.8,1732,,,,"overflow 1732 (M3 814, M5 648, M6 162); FF setup -15.6 ps; hold +4.2 ps at SS, -83.8 ps at FF (TNS -3.79 ns; P and dS memories' address registers); worst setup: return_dk_copy[0] into acc_out_data (17 of the 20 worst) and acc_out_ready into the accumulator's tail gate (-155.0 ps); scan shift passes all 41 chains; no detailed routing"

@@ -57,9 +57,11 @@ lays out the RTL that sign-off now judges (commit 049585b, the pass end and
 the bus-reset capture) on this machine's tile, built again to its clock
 stage: -180.4 ps (TNS -13.2 ns), hold -82.2 ps at FF and overflow 1,777 on
 global-route parasitics, led by the merged select copy; its stitched
-database shifts clean through all 41 chains (`runs/engine_29.rst`). The
-tile is not routed on this machine yet, so no level has a finished
-database here.
+database shifts clean through all 41 chains (`runs/engine_29.rst`). Run
+engine-30 is the same engine on run tile-20's LEF and final views:
+-157.9 ps (TNS -13.1 ns), hold -83.8 ps at FF and overflow 1,732 on
+global-route parasitics, and its stitched database shifts clean too. The
+engine of 049585b is not routed in detail, so it has no finished database.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Nine changes since. Commit fde0dce
@@ -259,11 +261,14 @@ are estimates.
   came out of synthesis as one flop (-245.0 ps). Run engine-29 (commit
   049585b) reads -180.4 ps (TNS -13.2 ns), hold -82.2 ps at FF (the P and
   dS memories' address registers) and overflow 1,777, still led by that
-  flop (`runs/engine_29.rst`). No detailed routing on these: timing is not
+  flop; engine-30, the same on run tile-20's views, reads -157.9 ps
+  (TNS -13.1 ns), hold -83.8 ps at FF and overflow 1,732
+  (`runs/engine_29.rst`). No detailed routing on these: timing is not
   near met.
 - The engine of commit 049585b has no finished database: its new
   `hresetn` crossing passed the crossings and structure checks on run
-  engine-29's clock-stage database only, and every check that needs the
+  engine-29's clock-stage database only (run engine-30's is the same
+  netlist on the routed tile's views), and every check that needs the
   routed engine (slack, routing, drc, lvs, electrical, clocks, ir,
   macros, levels) still reports on run engine-10's older RTL.
 - The engine's routing and physical checks (run engine-10): one bounded pass
