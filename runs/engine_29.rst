@@ -137,4 +137,6 @@ hold +4.2 ps at SS and -83.8 ps at FF (TNS -3.79 ns), overflow 1,732
 ``acc_out_ready`` into the accumulator's tail gate (-155.0 ps); hold is
 still led by the P and dS memories' address registers. ``make
 scan-shift-engine`` on engine-30's stitched database passes all 41 chains
-(305 s). No detailed routing.
+(305 s), and ``signoff run signoff/engine.toml --only crossings,structure``
+on its global-route database passes both checks, the ``hresetn`` entry
+again on its reason. No detailed routing.

@@ -267,8 +267,8 @@ are estimates.
   near met.
 - The engine of commit 049585b has no finished database: its new
   `hresetn` crossing passed the crossings and structure checks on run
-  engine-29's clock-stage database only (run engine-30's is the same
-  netlist on the routed tile's views), and every check that needs the
+  engine-29's clock-stage database and run engine-30's global-route
+  database, which uses the routed tile's views, and every check that needs the
   routed engine (slack, routing, drc, lvs, electrical, clocks, ir,
   macros, levels) still reports on run engine-10's older RTL.
 - The engine's routing and physical checks (run engine-10): one bounded pass
