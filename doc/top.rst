@@ -276,9 +276,12 @@ synchronizer with one copy, ``logic_q`` or ``port_q``.
      - ``port_q``
      - crossing to ``u_ahb_regs`` (compute port enable seen on ``hclk``)
 
-The second table lists the other duplicated registers. Each is kept apart
-through synthesis with the ``keep`` attribute and drives only its share of
-the original's loads. A copy that is loaded from its original changes one
+The second table lists the other duplicated registers. Each drives only
+its share of the original's loads. Synthesis can merge equal registers of
+one module whatever their attributes, so each copy of the L/D, P/dS,
+preload and returned-beat selects is an instance of the one-bit register
+``fab_copy_reg``. The other copies carry the ``keep`` attribute, and each
+is a register of its own in the synthesized netlist. A copy that is loaded from its original changes one
 edge after it. A copy that is loaded with the original's own input, or
 from a decode, changes at the same edge as the register it stands for.
 
@@ -297,18 +300,23 @@ from a decode, changes at the same edge as the register it stands for.
      - broadcast source (``source``)
      - from the original, one edge later
      - ``bcast_data`` of tiles 2c and 2c + 1
-   * - ``u_sequencer/u_ld/select_copy``, two
+   * - ``u_sequencer/u_ld/g_select_copy[h]``, two
      - ``read_d`` (L2 or D)
      - from the original, one edge later
      - the select of one 16-bit half of ``tile_row_value``
-   * - ``u_sequencer/u_pds/select_copy``, one per tile
+   * - ``u_sequencer/u_pds/g_select_copy[t]``, one per tile
      - decode of a dS read, ``ds_ce`` and not ``ds_we``
      - from the decode, at the edge that sets ``scalar_load``
      - the P or dS select of tile t's scalar register
-   * - ``u_sequencer/u_acc/zero_copy`` and ``dk_copy``, one each per tile
+   * - ``u_sequencer/u_acc/g_preload_copy[t]``, a zero and a dK copy per
+       tile
      - ``preload_zero`` and ``preload_dk``
      - from the original, one edge later
      - the select of tile t's preload register
+   * - ``u_sequencer/u_acc/g_return_copy[w]``, eight
+     - ``return_dk``
+     - from the original's input (``read_busy_dk``), at the same edge
+     - the dK or dV select of 32 bits w of the returned beat
    * - ``u_dq_path/u_merge_tree/g_lane[l].select_running[b]`` and
        ``select_partial[b]``, four each per lane
      - ``merge_mode``

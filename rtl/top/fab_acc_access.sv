@@ -143,16 +143,21 @@ module fab_acc_access (
     end
   end
 
-  // Select copies, one per tile, kept apart through synthesis
-  (* keep = "true" *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zero_copy <= 8'd0;
-      dk_copy <= 8'd0;
-    end else begin
-      zero_copy <= {8{preload_zero}};
-      dk_copy <= {8{preload_dk}};
-    end
+  // Select copies, one per tile, each a module of its own so that synthesis keeps them apart
+  for (genvar t = 0; t < 8; t++) begin : g_preload_copy
+    fab_copy_reg u_zero_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (preload_zero),
+      .q    (zero_copy[t])
+    );
+
+    fab_copy_reg u_dk_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (preload_dk),
+      .q    (dk_copy[t])
+    );
   end
 
   // Preload registers, tile 4m+n from value n of macro m
@@ -228,20 +233,21 @@ module fab_acc_access (
   logic [255:0] return_data;
   logic [255:0] tail_data;
 
-  // Select copies, one per 32 bits of the returned beat, kept apart through synthesis. With the one
-  // return_dk register, its select tree over the 256 bits took about 400 ps of buffers into the
-  // head register (-95.5 ps at acc_out_data on run engine-27's global-route parasitics).
+  // Select copies, one per 32 bits of the returned beat, each a module of its own so that synthesis
+  // keeps them apart. With the one return_dk register, its select tree over the 256 bits took about
+  // 400 ps of buffers into the head register (-95.5 ps at acc_out_data on run engine-27's
+  // global-route parasitics).
   logic [7:0]   return_dk_copy;
   logic [255:0] dk_beat;
   logic [255:0] dv_beat;
 
-  (* keep = "true" *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_dk_copy <= 8'd0;
-    end else begin
-      return_dk_copy <= {8{read_busy_dk}};
-    end
+  for (genvar w = 0; w < 8; w++) begin : g_return_copy
+    fab_copy_reg u_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (read_busy_dk),
+      .q    (return_dk_copy[w])
+    );
   end
 
   assign dk_beat = {dk1_rdata, dk0_rdata};
@@ -289,9 +295,17 @@ module fab_acc_access (
     .gated_clk  (head_clk)
   );
 
+  // The tail's data register loads on every returned beat behind a valid head, a superset of
+  // tail_take: the extra loads come with the tail empty and leaving it empty (the head takes that
+  // beat), so they overwrite nothing. The gate then waits on no acc_out_ready, which crossed the die
+  // from the result arbiter into this enable (-155.0 ps on run engine-30's global-route parasitics).
+  logic tail_load;
+
+  assign tail_load = read_return & head_valid;
+
   fab_clock_gate u_tail_gate (
     .clk        (clk),
-    .enable     (tail_take | ~rst_n),
+    .enable     (tail_load | ~rst_n),
     .test_enable(test_mode),
     .gated_clk  (tail_clk)
   );
@@ -343,6 +357,8 @@ module fab_acc_access (
   // beat exactly when it shifts
   a_tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_valid && !head_valid));
   a_head_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((head_take || shift) && (shift != tail_valid)));
+  // A tail load beyond tail_take finds the tail empty, which tail_take's absence then keeps empty
+  a_tail_load: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_load && !tail_take && tail_valid));
 
   // Every select copy follows return_dk
   a_return_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) return_dk_copy == {8{return_dk}});

@@ -60,14 +60,14 @@ module fab_ld_feeder (
     end
   end
 
-  // Select copies, one per half word, kept apart through synthesis
-  (* keep = "true" *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_copy <= 2'd0;
-    end else begin
-      select_copy <= {2{read_d}};
-    end
+  // Select copies, one per half word, each a module of its own so that synthesis keeps them apart
+  for (genvar h = 0; h < 2; h++) begin : g_select_copy
+    fab_copy_reg u_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (read_d),
+      .q    (select_copy[h])
+    );
   end
 
   // Row value register

@@ -119,16 +119,16 @@ module fab_pds_feeder (
     end
   end
 
-  // Select copies, one per tile, kept apart through synthesis
+  // Select copies, one per tile, each a module of its own so that synthesis keeps them apart
   logic [7:0] select_copy;
 
-  (* keep = "true" *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_copy <= 8'd0;
-    end else begin
-      select_copy <= {8{ds_ce & ~ds_we}};
-    end
+  for (genvar t = 0; t < 8; t++) begin : g_select_copy
+    fab_copy_reg u_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (ds_ce & ~ds_we),
+      .q    (select_copy[t])
+    );
   end
 
   assign scalar_from_ds = select_copy;
