@@ -276,6 +276,7 @@ proc leaf_buffers {root} {
 # Hang each memory of the compute clock on the nearest node and any other on the nearest leaf buffer of its
 # register tree
 # The register trees' leaves gather where the ungated registers are, up to 660 um from the eastern memories.
+set memory_buffers 0
 foreach entry $memories {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -305,8 +306,14 @@ foreach entry $memories {
     stage_error "no clock buffer of $root for $name"
   }
   set leaf_net [[$nearest findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts [format "cts: %s on %s, %.1f um away" $name [$leaf_net getName] [expr {$best / double($dbu)}]]
+
+  # Drive the pin from a buffer beside it. A pin hung straight on a node 100 um away slews over 500 ps,
+  # and its arrival then follows the wire, not the corner, so hold into the memory fails at FF.
+  set memory_net [clock_buffer_at $leaf_net $clock_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    clk_memory_[incr memory_buffers]]
+  $iterm connect $memory_net
+  puts [format "cts: %s on %s by %s, %.1f um away" $name [$leaf_net getName] [$memory_net getName] \
+    [expr {$best / double($dbu)}]]
 }
 
 # Buffer the long wires from the nodes to the memories
