@@ -91,3 +91,6 @@ tile-20,tile,1737518 (tile flow of a2f65c0),route,-34.7,-743.3,-19.2,0,0,,59913,
 tile-20,tile,1737518 (tile flow of a2f65c0),sign-off (full),-34.7,,-13.0,0,0,,,"whole sign-off run before any ECO (-j 4, 29 minutes) at commit 5b2069f: SIGNOFF OPEN, 24 checks passed; open slack (setup -34.7 ps SS at 50 endpoints; hold -13.0 ps FF at 2 endpoints, scan_in[0]) and electrical (slew at 61 pins at SS, worst 476.4 ps); stage balance 142.3 ps (own check, fails); runs/excerpts/tile_20_signoff.txt"
 engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF in the floorplan and its final views from the clock stage on,clock tree,-40.1,-280.3,-0.2,,,,,"from engine-29's synthesis (4 threads); placement as engine-29 (+1.9 ps); registers 444.2-662.5 ps (mean 647.2), memories 607.2-641.1 ps, tile pins 444.2-457.2 ps on placement parasitics; runs/engine_29.rst"
 engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF in the floorplan and its final views from the clock stage on,global route,-157.9,-13052.4,-83.8,1732,,,,"overflow 1732 (M3 814, M5 648, M6 162); FF setup -15.6 ps; hold +4.2 ps at SS, -83.8 ps at FF (TNS -3.79 ns; P and dS memories' address registers); worst setup: return_dk_copy[0] into acc_out_data (17 of the 20 worst) and acc_out_ready into the accumulator's tail gate (-155.0 ps); scan shift passes all 41 chains; no detailed routing"
+engine-31,engine,38ddb83 (select copies as instances of fab_copy_reg; the tail gate off acc_out_ready) with the flow of 02bdfce (a clock buffer beside each memory's clock pin); run tile-20's LEF and final views,place,4.9,0.0,19.9,,,15166.3,90650,3 threads from synthesis beside engine-30's routing (12 threads); the 34 select copies are each a flop in the netlist (engine-30: one flop for each group); runs/engine_31.rst
+engine-31,engine,38ddb83 with the flow of 02bdfce; run tile-20's LEF and final views,clock tree,-50.7,-452.3,-1.9,,,16822.6,102112,"registers of clk 354.4-573.7 ps (mean 555.6; engine-30 647.2), memories 514.3-537.0 ps, tile pins 354.4-371.1 ps on placement parasitics; FF setup +119.8 ps; runs/engine_31.rst"
+engine-31,engine,38ddb83 with the flow of 02bdfce; run tile-20's LEF and final views,global route,-189.6,-7617.0,-22.6,1921,,,,"overflow 1921 (M3 805, M5 496, M7 334, M6 182); hold -7.8 ps at SS and -22.6 ps at FF (TNS -0.89 ns; engine-30 -83.8 ps, -3.79 ns); FF setup -48.7 ps; worst setup: the dV and dK memories' read data into acc_out_data and tail_data (18 of the 20 worst, -189.6 ps from u_sram_dv1), then u_loader/u_port/head_kind[0] into write_qd_we[0] (-118.9 ps); no return_dk_copy or tail-gate path among them; runs/engine_31.rst"
