@@ -276,14 +276,15 @@ synchronizer with one copy, ``logic_q`` or ``port_q``.
      - ``port_q``
      - crossing to ``u_ahb_regs`` (compute port enable seen on ``hclk``)
 
-The second table lists the other duplicated registers. Each drives only
-its share of the original's loads. Synthesis can merge equal registers of
-one module whatever their attributes, so each copy of the L/D, P/dS,
-preload and returned-beat selects is an instance of the one-bit register
-``fab_copy_reg``. The other copies carry the ``keep`` attribute, and each
-is a register of its own in the synthesized netlist. A copy that is loaded from its original changes one
-edge after it. A copy that is loaded with the original's own input, or
-from a decode, changes at the same edge as the register it stands for.
+The second table lists the other duplicated registers. Each drives only its
+share of the original's loads. Synthesis can merge equal registers of one
+module whatever their attributes, so each copy of the L/D, P/dS, preload,
+returned-beat and output-queue selects is an instance of the one-bit
+register ``fab_copy_reg``. The other copies carry the ``keep`` attribute,
+and each is a register of its own in the synthesized netlist. A copy that is
+loaded from its original changes one edge after it. A copy that is loaded
+with the original's own input, or from a decode, changes at the same edge as
+the register it stands for.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +318,10 @@ from a decode, changes at the same edge as the register it stands for.
      - ``return_dk``
      - from the original's input (``read_busy_dk``), at the same edge
      - the dK or dV select of 32 bits w of the returned beat
+   * - ``u_sequencer/u_acc/g_read_copy[w]``, eight
+     - the output queue's read pointer (``read_entry``)
+     - from the original's input, at the same edge
+     - the entry select of 32 bits w of ``acc_out_data``
    * - ``u_dq_path/u_merge_tree/g_lane[l].select_running[b]`` and
        ``select_partial[b]``, four each per lane
      - ``merge_mode``

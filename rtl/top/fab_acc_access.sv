@@ -80,12 +80,9 @@ module fab_acc_access (
   logic       read_return;
   logic       return_dk;
   logic       return_last;
-  logic       head_valid;
-  logic       head_dk;
-  logic       head_last;
-  logic       tail_valid;
-  logic       tail_dk;
-  logic       tail_last;
+  logic [1:0] entry_valid;
+  logic       write_entry;
+  logic       read_entry;
   logic       accept;
   logic [2:0] held;
   logic       credit;
@@ -93,8 +90,8 @@ module fab_acc_access (
   logic       dk_stream;
   logic       stream_grant;
 
-  assign accept = head_valid & acc_out_ready;
-  assign held = 3'(head_valid) + 3'(tail_valid) + 3'(read_busy) + 3'(read_return);
+  assign accept = acc_out_valid & acc_out_ready;
+  assign held = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(read_busy) + 3'(read_return);
   assign credit = (held < (3'd2 + 3'(accept)));
 
   // Read the stream in cycles that the phases leave free
@@ -226,12 +223,8 @@ module fab_acc_access (
     end
   end
 
-  // Output queue of two beats
-  logic         head_take;
-  logic         tail_take;
-  logic         shift;
+  // Output queue of two entries
   logic [255:0] return_data;
-  logic [255:0] tail_data;
 
   // Select copies, one per 32 bits of the returned beat, each a module of its own so that synthesis
   // keeps them apart. With the one return_dk register, its select tree over the 256 bits took about
@@ -256,74 +249,69 @@ module fab_acc_access (
   for (genvar w = 0; w < 8; w++) begin : g_return
     assign return_data[32 * w +: 32] = return_dk_copy[w] ? dk_beat[32 * w +: 32] : dv_beat[32 * w +: 32];
   end
-  assign head_take = read_return & (~head_valid | (accept & ~tail_valid));
-  assign tail_take = read_return & ~head_take;
-  assign shift = accept & tail_valid;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_dk <= 1'b0;
-      head_last <= 1'b0;
-      tail_valid <= 1'b0;
-      tail_dk <= 1'b0;
-      tail_last <= 1'b0;
-    end else begin
-      head_valid <= head_take | shift | (head_valid & ~accept);
-      tail_valid <= tail_take | (tail_valid & ~shift);
-      // The tail holds a beat only behind a valid head (a_tail_behind_head), so the head loads from
-      // the tail whenever the tail is valid and from the memory otherwise: the source select takes
-      // the local tail flag, not the result arbiter's ready
-      if (head_take | shift) begin
-        head_dk <= tail_valid ? tail_dk : return_dk;
-        head_last <= tail_valid ? tail_last : return_last;
-      end
-      if (tail_take) begin
-        tail_dk <= return_dk;
-        tail_last <= return_last;
-      end
+  // Entries, written in turn by the returned beats and read in turn by the result arbiter. Only the read
+  // pointer's registers wait on acc_out_ready, which comes from across the die, and no clock gate does
+  // (a gate enable that took it missed by 172.0 ps on run engine-30's extracted parasitics).
+  logic [1:0][255:0] entry_data;
+  logic [1:0]        entry_dk;
+  logic [1:0]        entry_last;
+  logic [7:0]        read_copy;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    fab_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((read_return & (write_entry == 1'(e))) | ~rst_n),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[e] <= return_data;
     end
   end
 
-  logic head_clk;
-  logic tail_clk;
-
-  fab_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_take | shift | ~rst_n),
-    .test_enable(test_mode),
-    .gated_clk  (head_clk)
-  );
-
-  // The tail's data register loads on every returned beat behind a valid head, a superset of
-  // tail_take: the extra loads come with the tail empty and leaving it empty (the head takes that
-  // beat), so they overwrite nothing. The gate then waits on no acc_out_ready, which crossed the die
-  // from the result arbiter into this enable (-155.0 ps on run engine-30's global-route parasitics).
-  logic tail_load;
-
-  assign tail_load = read_return & head_valid;
-
-  fab_clock_gate u_tail_gate (
-    .clk        (clk),
-    .enable     (tail_load | ~rst_n),
-    .test_enable(test_mode),
-    .gated_clk  (tail_clk)
-  );
-
-  // Select by the tail flag, as for the kind and last flags above. With the ready-driven select, the
-  // result arbiter's acc_out_ready crossed the die into this logic and back to the 256 data registers
-  // (-141.3 ps at 193 of them on run engine-25's global-route parasitics).
-  always_ff @(posedge head_clk) begin
-    acc_out_data <= tail_valid ? tail_data : return_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+      entry_dk <= 2'b00;
+      entry_last <= 2'b00;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (read_return && write_entry == 1'(e)) begin
+          entry_valid[e] <= 1'b1;
+          entry_dk[e] <= return_dk;
+          entry_last[e] <= return_last;
+        end else if (accept && read_entry == 1'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+      write_entry <= write_entry ^ read_return;
+      read_entry <= read_entry ^ accept;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= return_data;
+  // Read pointer copies, one per 32 bits of the output, each a module of its own
+  for (genvar w = 0; w < 8; w++) begin : g_read_copy
+    fab_copy_reg u_copy (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (read_entry ^ accept),
+      .q    (read_copy[w])
+    );
   end
 
-  assign acc_out_valid = head_valid;
-  assign acc_out_kind = head_dk ? RES_DK : RES_DV;
-  assign acc_out_last = head_last;
+  for (genvar w = 0; w < 8; w++) begin : g_output
+    assign acc_out_data[32 * w +: 32] = read_copy[w] ? entry_data[1][32 * w +: 32] : entry_data[0][32 * w +: 32];
+  end
+
+  assign acc_out_valid = entry_valid[read_entry];
+  assign acc_out_kind = entry_dk[read_entry] ? RES_DK : RES_DV;
+  assign acc_out_last = entry_last[read_entry];
 
   // Blocks owed to the result arbiter
   always_ff @(posedge clk) begin
@@ -334,8 +322,8 @@ module fab_acc_access (
       if (write_block_end) begin
         dv_owed <= 1'b1;
         dk_owed <= 1'b1;
-      end else if (accept & head_last) begin
-        if (head_dk) begin
+      end else if (accept & acc_out_last) begin
+        if (entry_dk[read_entry]) begin
           dk_owed <= 1'b0;
         end else begin
           dv_owed <= 1'b0;
@@ -353,17 +341,17 @@ module fab_acc_access (
   a_dk_kept: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((dk_write || dk_preload) && dk_owed));
   a_block_end: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_block_end && (dv_owed || dk_owed || stream_active)));
 
-  // The tail never holds a beat without a head beat in front of it, and a head load takes the tail's
-  // beat exactly when it shifts
-  a_tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_valid && !head_valid));
-  a_head_source: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((head_take || shift) && (shift != tail_valid)));
-  // A tail load beyond tail_take finds the tail empty, which tail_take's absence then keeps empty
-  a_tail_load: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_load && !tail_take && tail_valid));
+  // The read pointer names the older entry whenever both are full, and both pointers agree when the queue
+  // is empty
+  a_entry_order: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(entry_valid == 2'b11 && write_entry != read_entry));
+  a_entry_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(entry_valid == 2'b00 && write_entry != read_entry));
+  a_entry_single: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(entry_valid != 2'b11 && entry_valid != 2'b00 && !entry_valid[read_entry]));
 
-  // Every select copy follows return_dk
+  // Every select copy follows return_dk, and every read copy the read pointer
   a_return_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) return_dk_copy == {8{return_dk}});
+  a_read_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) read_copy == {8{read_entry}});
 
   // The queue never overflows
-  a_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_return && head_valid && tail_valid && !accept));
+  a_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(read_return && entry_valid == 2'b11 && !accept));
 
 endmodule
