@@ -140,3 +140,38 @@ scan-shift-engine`` on engine-30's stitched database passes all 41 chains
 (305 s), and ``signoff run signoff/engine.toml --only crossings,structure``
 on its global-route database passes both checks, the ``hresetn`` entry
 again on its reason. No detailed routing.
+
+Engine-30 routed and finished
+-----------------------------
+
+Engine-30's global route was routed in detail as it stood (overflow 1,732,
+-157.9 ps), so that the RTL of 049585b has a finished layout and sign-off
+verdicts. The overflow is one net over capacity in each of eight
+global-routing columns at x 308 to 341 um, vertical over tiles 2 and 3,
+where M7 is the only vertical layer (``kv_read_data`` and
+``tile_row_value`` from the south band to the spine).
+
+``make engine-route`` at 12 threads: 58 passes in 112 minutes, 26.6 GB at
+the peak. The markers fell from 43,847 after the first pass to 300 after
+the fourth and stayed between 16 and 22 from the eleventh on. The 16 left
+are shorts on M6 at the edges of tiles 0, 2, 4 and 6, signal wires against
+the tile's obstruction and the engine's VDD and VSS straps; no antenna
+violations. On extracted parasitics:
+
+==========  ======================  ======================
+Figure      global route            routed, extracted
+==========  ======================  ======================
+setup, SS   -157.9 ps (-13.05 ns)   -172.0 ps (-9.64 ns)
+hold, SS    +4.2 ps                 -10.5 ps
+setup, FF   -15.6 ps                +54.9 ps
+hold, FF    -83.8 ps (-3.79 ns)     -30.5 ps (-6.46 ns)
+==========  ======================  ======================
+
+The worst setup paths are the result arbiter's ``acc_out_ready`` into the
+accumulator's tail gate copies (-172.0 ps) and head gate copies
+(-149.0 ps), the loader's ``head_kind[0]`` into ``write_kv_we[0]``
+(-157.1 ps), and the merged ``return_dk_copy[0]`` into ``acc_out_data``
+(-107.6 ps). Hold at FF is led by ``g_write[2]``'s data into the
+``qrow1`` memory (-30.5 ps) and the accumulator's tail into its head
+(-29.4 ps). ``make engine-final`` (12 threads, 379 s) filled the rows
+(5,007,340 fillers) and streamed a 665.6 MB GDS with the tile's in it.
