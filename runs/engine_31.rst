@@ -60,3 +60,50 @@ result-out pins (x 301 to 358 um), about 400 um west of the memories:
 
 The next worst is the loader's ``head_kind[0]`` into ``write_qd_we[0]``
 (-118.9 ps). Engine-31 was not routed in detail.
+
+Engine-32: the result head moved toward the memories
+----------------------------------------------------
+
+Run engine-32 kept engine-31's RTL and moved the accumulator's head and
+tail data registers, their gates and the gates in front of them (1,026
+cells) after global placement from x 336.5 to x 530.2 um, half way toward
+the dV and dK memories. Its place stage's first setup repair started at
+-129.9 ps at 287 endpoints (engine-31: -112.1 ps at 73), led by
+``acc_out_data[30]``; the queue's valid flags, which select the head's
+source, had stayed by the result arbiter, the likely cause (no path report
+was read). It was stopped there, and the move is not in the flow.
+
+Engine-33: the output queue without a gate on the ready
+-------------------------------------------------------
+
+Engine-30's routed reports (``runs/engine_29.rst``) still had the result
+arbiter's ``acc_out_ready`` into the head gate copies (-149.0 ps): the head
+register held the beat on offer, so its gate needed the ready. Commit
+b454740 makes the queue two entries with write and read pointers. Each
+entry loads on its turn of the returned beats, the output is the entry
+that the read pointer names through eight copies of the pointer, and
+``acc_out_ready`` reaches only registers. Function checks on b454740 pass
+as on 38ddb83 (14 of 14, 16 of 16, 99.1% and 98.5%, 29 of 30 and 19 of 20,
+four-state phases 1 to 5).
+
+==========================  =========================  =========================
+Figure                      engine-31                  engine-33
+==========================  =========================  =========================
+place (ideal clock)         +4.9 ps                    -0.3 ps
+clock tree: setup SS        -50.7 ps (-0.45 ns)        -44.5 ps (-2.17 ns)
+clock tree: hold FF         -1.9 ps                    -4.3 ps
+global route: setup SS      -189.6 ps (-7.62 ns)       -119.1 ps (-20.22 ns)
+global route: hold FF       -22.6 ps (-0.89 ns)        -37.7 ps (-1.45 ns)
+global route: overflow      1,921                      2,248
+==========================  =========================  =========================
+
+No accumulator or memory read path is among the 20 worst. They are now
+the result-out ready into the result arbiter's ``dq_sent`` (-119.1 ps: the
+register stands three wire buffers from its port, and its clock comes
+125 ps before the port budget's), the loader's ``head_kind[1]`` and
+``head_key`` into the write groups and write enables (-101.5 ps), the
+reset copy ``g_logic[8]`` into the preload and entry gates (-90.4 ps) and
+``dqr_valid`` into the dQ stage (-75.6 ps). TNS grew from -7.6 to
+-20.2 ns and the overflow from 1,921 to 2,248 (M3 1,454); where the
+endpoints of that TNS lie was not read. Engine-33 was not routed in
+detail.

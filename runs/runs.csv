@@ -96,3 +96,6 @@ engine-31,engine,38ddb83 with the flow of 02bdfce; run tile-20's LEF and final v
 engine-31,engine,38ddb83 with the flow of 02bdfce; run tile-20's LEF and final views,global route,-189.6,-7617.0,-22.6,1921,,,,"overflow 1921 (M3 805, M5 496, M7 334, M6 182); hold -7.8 ps at SS and -22.6 ps at FF (TNS -0.89 ns; engine-30 -83.8 ps, -3.79 ns); FF setup -48.7 ps; worst setup: the dV and dK memories' read data into acc_out_data and tail_data (18 of the 20 worst, -189.6 ps from u_sram_dv1), then u_loader/u_port/head_kind[0] into write_qd_we[0] (-118.9 ps); no return_dk_copy or tail-gate path among them; runs/engine_31.rst"
 engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF and final views,route,-172.0,-9643.6,-30.5,1732,16,16965.3,103996,"detailed routing of engine-30's global route at 12 threads: 58 passes in 112 min (43847 6637 4481 300 143 ... 16 markers), 26.6 GB at the peak; 16 shorts left, all on M6 over tiles 0, 2, 4 and 6 (signal wires against the tile obstruction and the VDD and VSS straps), no antenna violations; extracted: hold -10.5 ps at SS, setup +54.9 ps and hold -30.5 ps (TNS -6.46 ns) at FF; worst setup acc_out_ready into the tail gate copies (-172.0 ps) and the head gate (-149.0 ps), the loader's head_kind[0] into write_kv_we[0] (-157.1 ps); registers of clk 438.4-715.1 ps (mean 646.6); finished (make engine-final, 12 threads, 379 s): 130426 cells and 5007340 fillers, GDS 665.6 MB; runs/engine_29.rst"
 engine-32,engine,"38ddb83 with the flow of 02bdfce and the accumulator's head and tail data registers, their gates and the gates in front of them (1026 cells) moved after global placement from x 336.5 to x 530.2 um, half way toward the dV and dK memories",place (stopped),-129.9,-20412.3,,,,,,"3 threads from synthesis; the place stage's first setup repair started at -129.9 ps at 287 endpoints (EnTNS -20.4 ns; engine-31: -112.1 ps at 73 endpoints, -2.15 ns), led by acc_out_data[30]/D; the queue's valid flags, which select the head's source, were not moved with it, the likely cause (no path report read); stopped in its place stage, and the move left out of the flow; runs/engine_31.rst"
+engine-33,engine,b454740 (the accumulator's output queue as two entries with pointers) with the flow of 02bdfce; run tile-20's LEF and final views,place,-0.3,-0.3,19.9,,,15142.9,90529,3 threads from synthesis; the place stage's first setup repair started at -116.3 ps at tile 3's preload gate enable; runs/engine_31.rst
+engine-33,engine,b454740 (the accumulator's output queue as two entries with pointers) with the flow of 02bdfce; run tile-20's LEF and final views,clock tree,-44.5,-2171.2,-4.3,,,16888.1,102695,"registers of clk 360.5-583.4 ps (mean 563.6), memories 524.4-543.6 ps, tile pins 360.5-375.1 ps on placement parasitics; FF setup +109.0 ps; runs/engine_31.rst"
+engine-33,engine,b454740 (the accumulator's output queue as two entries with pointers) with the flow of 02bdfce; run tile-20's LEF and final views,global route,-119.1,-20218.4,-37.7,2248,,,,"overflow 2248 (M3 1454, M5 488, M7 162, M6 105); hold -22.0 ps at SS and -37.7 ps at FF (TNS -1.45 ns); FF setup +18.0 ps; no accumulator or memory read path among the 20 worst; worst: res_ready into the result arbiter's dq_sent (-119.1 ps, the register three wire buffers from its port with its clock 125 ps ahead of the port budget's), the loader's head_kind[1] and head_key into the write groups and write enables (-101.5 ps), the reset copy g_logic[8] into the preload and entry gates (-90.4 ps), dqr_valid into the dQ stage (-75.6 ps); runs/engine_31.rst"
