@@ -175,3 +175,48 @@ accumulator's tail gate copies (-172.0 ps) and head gate copies
 ``qrow1`` memory (-30.5 ps) and the accumulator's tail into its head
 (-29.4 ps). ``make engine-final`` (12 threads, 379 s) filled the rows
 (5,007,340 fillers) and streamed a 665.6 MB GDS with the tile's in it.
+
+Sign-off of engine-30
+---------------------
+
+``signoff run signoff/engine.toml --only
+equiv,gatesim,rtl,structure,crossings,size,placement,macros,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+-j 8`` ran from a worktree at commit 05296ae, so that the RTL judged is the
+layout's, on the finished database (93 minutes;
+``runs/excerpts/engine_30_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+   * - structure (7 of 7), equiv (6 of 6), gatesim (24 of 24), rtl (6 of
+       6), crossings (8 of 8, the ``hresetn`` entry taken on its reason),
+       placement, parasitics, corners (11 of 11), sdc (21 of 21),
+       constrained (19 of 19), exceptions (3 of 3)
+     - pass
+   * - macros
+     - every item passes; the check fails only because the pending row for
+       run engine-10's tile LEF matched nothing (removed since)
+   * - size
+     - open: 71,242 cells against 60,000
+   * - slack
+     - open: setup -172.0 ps at SS (``acc_out_ready`` into the tail gate,
+       240 endpoints, 9.03 ns in all), met at TT and FF; hold -10.5 ps at
+       SS, -22.9 ps at TT (the accumulator's tail scan links) and
+       -30.5 ps at FF (``g_write[2]``'s data into the ``qrow1`` memory,
+       850 endpoints, 9.91 ns)
+   * - electrical
+     - open: slew over 320 ps at 670 pins at SS, 384 at TT and 385 at FF,
+       the worst 830.8 ps at ``u_ld_write_gate/u_cell/SE`` on the scan
+       enable's net, in both modes
+   * - clocks
+     - open: clock slew up to 104.7 ps against 60 ps at TT at 7 of 15,828
+       clock pins (``u_dq_path/u_stage/lower_sum[31]``); port-register
+       skew passes
+
+Routing, drc, lvs, grid, power, ir, levels and goals did not run on
+engine-30: a full engine run has never ended on this 47 GB machine, and
+the DRC windows alone took the process to 42.7 GB on engine-10. The
+function checks of 049585b (design, bench, coverage, mutants) are those
+of the sections above.

@@ -35,10 +35,11 @@ abstract and views, and has the L/D memory in the south band between
 columns 1 and 2 (commit 3341a3b, `runs/engine_20.rst`). No level is signed
 off: the routed tile of run tile-20 (the tile built again on this
 machine, `runs/tile_20.rst`) has its GDS, views and a whole sign-off
-verdict with slack and electrical open; the engine (run engine-10,
-frozen RTL) is routed with one bounded pass of detailed routing and has its
-GDS, its views and sign-off verdicts on every check but routing and lvs,
-which did not end, and drc, which could not run (see Open). Each run's
+verdict with slack and electrical open; the engine of commit 049585b
+(run engine-30) is routed to 16 router markers and finished, with verdicts
+of 16 sign-off checks and size, slack, electrical and clocks open (see
+Open); its views are not written, and routing, drc and lvs have no
+verdict on any engine. Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
 last changed it. CI passed on a clean clone of 5b2069f (22.6 minutes); later commits change
 records and this page only. The machine that held the routed run
@@ -60,11 +61,15 @@ global-route parasitics, led by the merged select copy; its stitched
 database shifts clean through all 41 chains (`runs/engine_29.rst`). Run
 engine-30 is the same engine on run tile-20's LEF and final views:
 -157.9 ps (TNS -13.1 ns), hold -83.8 ps at FF and overflow 1,732 on
-global-route parasitics, and its stitched database shifts clean too. The
-engine of 049585b is not routed in detail, so it has no finished database.
+global-route parasitics, and its stitched database shifts clean too. Run
+engine-30 is routed in detail (58 passes, 16 shorts left on M6 at tile
+edges) and finished (665.6 MB GDS): -172.0 ps setup at SS and -30.5 ps hold
+at FF on extracted parasitics, with its sign-off verdicts under Open
+(`runs/engine_29.rst`). Runs engine-31 to engine-33 are the RTL changes
+that its reports called for (`runs/engine_31.rst`), through global routing.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
-report, a review or a failing test. Nine changes since. Commit fde0dce
+report, a review or a failing test. Eleven changes since. Commit fde0dce
 takes the merge tree's clock-gate enable from a register (the clock-tree
 report of run engine-10, whose worst path it was, and flat timing's worst
 path, -384.4 ps). Commit 8ba30d6 gives the merge tree's pair adders four
@@ -102,12 +107,20 @@ ends only once result-out has taken its last dV or dK beat (bench
 `hresetn` is low, so that `hreadyout` stays high through the bus reset from
 any power-up state and no transfer is served that no master made (bench
 `power_up_capture`, four-state phases 4 and 5).
+Commit 38ddb83 makes each select copy an instance of a one-bit register
+module, since synthesis had merged the copies of 755595f and the older L/D,
+P/dS and preload copies into one flop each (run engine-30's global route,
+-157.9 ps through the one `return_dk` copy), and takes `acc_out_ready` off
+the accumulator's tail gate (-155.0 ps there). Commit b454740 makes the
+accumulator's output queue two entries with write and read pointers, so
+that `acc_out_ready` reaches registers only and no gate enable (run
+engine-30 routed: -149.0 ps into the head gate).
 Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-25 (`runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, engine after its clock tree and routing | 909 ps | engine-30 (RTL 049585b) routed: -172.0 ps setup at SS (240 endpoints, 9.03 ns) and -30.5 ps hold at FF (850 endpoints) in sign-off, extracted, 16 router markers, no ECO; engine-33 (b454740) -119.1 ps (TNS -20.2 ns) and -37.7 ps on global-route parasitics; engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-33 (`runs/engine_29.rst`, `runs/engine_31.rst`, `runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since); tile-16 routed clean: -31.6 ps (TNS -0.55 ns) at SS, +157.1 ps at FF, hold -19.6 ps at FF in the flow, extracted, before any ECO; its whole sign-off run reads -31.6 ps at SS (met at TT and FF) and hold -14.6 ps at FF | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items at 049585b (bench of f97ede6, with the tests `pass_end` and `power_up_capture`); before, at 97e789c and 3fa1ee3 | `signoff run signoff/engine.toml`, bench check |
@@ -124,12 +137,12 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted; run tile-16 routed, extracted: 217.0 ps and 55.9 ps | runs tile-6, tile-11, tile-13 and tile-16 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068 | runs engine-10 to engine-25; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068; engine-29 1,777; engine-30 1,732; engine-31 1,921; engine-33 2,248 | runs engine-10 to engine-33; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing, DRC and LVS checks not run; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
-| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | run engine-10 (`runs/engine_signoff.rst`); open |
+| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); one `--only` run of 16 checks on run engine-30 (RTL 049585b): structure, equiv, gatesim, rtl, crossings, placement, parasitics and corners pass, size, slack, electrical and clocks open (clock slew 104.7 ps at 7 pins), macros, sdc, constrained and exceptions pass; in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | runs engine-30 (`runs/engine_29.rst`) and engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -156,16 +169,17 @@ are estimates.
   the functional-mode cut of the scan ports rests on a structural proof
   (`make scan-cut-proof`); the engine's clock-domain crossings and its
   unused port bits are listed in its sign-off configuration, and its
-  crossings and structure checks pass on run engine-10.
+  crossings and structure checks pass on runs engine-10 and engine-30.
 - The engine placed on its floorplan within the placement aim: run engine-9
   (RTL 97e789c) at +11.4 ps, run engine-11 (fde0dce) at -0.0 ps on
   placement parasitics.
 - Both levels to GDS from committed scripts: the tile (run tile-20, routed
   clean, with a whole `signoff run` verdict; before it runs tile-11,
   tile-13 and tile-16 routed clean, and run tile-6 with detailed routing bounded to
-  five passes) and the engine (run engine-10: own clock tree, global routing,
-  detailed routing bounded to one pass, fill, net names made distinct, a GDS
-  with the tile's GDS in it, and sign-off verdicts on all checks but
+  five passes) and the engine (run engine-30, RTL 049585b: own clock tree,
+  global routing, detailed routing to 16 markers, fill and a GDS with the
+  tile's GDS in it, with verdicts of 16 sign-off checks; before it run
+  engine-10, routed with one bounded pass, with verdicts on all checks but
   routing, lvs and drc).
   Neither is clean; the misses are in `signoff/pending` and under Open.
 - Views of both levels for integration: LEF and Liberty a corner to a
@@ -265,32 +279,42 @@ are estimates.
   (TNS -13.1 ns), hold -83.8 ps at FF and overflow 1,732
   (`runs/engine_29.rst`). No detailed routing on these: timing is not
   near met.
-- The engine of commit 049585b has no finished database: its new
-  `hresetn` crossing passed the crossings and structure checks on run
-  engine-29's clock-stage database and run engine-30's global-route
-  database, which uses the routed tile's views, and every check that needs the
-  routed engine (slack, routing, drc, lvs, electrical, clocks, ir,
-  macros, levels) still reports on run engine-10's older RTL.
-- The engine's routing and physical checks (run engine-10): one bounded pass
-  of detailed routing left 163,709 markers; sign-off's routing check was
-  still in its strips of the die when work stopped, and two LVS runs beside
-  others were stopped by memory guards at 12 to 13 GB, so neither has a
-  verdict. The levels check fails: the tile's last whole run says OPEN, and
+- The engine of commit 049585b is routed and finished as run engine-30
+  (`runs/engine_29.rst`). One `signoff run --only` of 16 checks on it
+  (the RTL of 049585b, its finished database): structure, equiv, gatesim
+  (24 of 24), rtl, crossings (8 of 8, with the `hresetn` entry on its
+  reason), placement, parasitics and corners pass; size is open (71,242
+  cells); slack is open, setup -172.0 ps at SS (240 endpoints, the result
+  arbiter's `acc_out_ready` into the accumulator's tail gate) and hold
+  -30.5 ps at FF (850 endpoints); electrical is open, 670 slew pins over
+  320 ps at SS (worst 830.8 ps on the scan enable's net at the L/D write
+  gate); clocks is open, clock slew up to 104.7 ps against 60 ps at TT at
+  7 of 15,828 clock pins, with port-register skew met; macros (every item),
+  sdc, constrained and exceptions pass. The run's verdict is SIGNOFF FAIL
+  only because the pending row for run engine-10's macros item matched
+  nothing; the row is removed since. Routing, drc, lvs, grid, power, ir,
+  levels and goals were not run on it. No ECO has run on it. Commits 38ddb83 and b454740
+  change the RTL after it (Status); run engine-33 of b454740 reads
+  -119.1 ps (TNS -20.2 ns), hold -37.7 ps at FF and overflow 2,248 on
+  global-route parasitics, and is not routed in detail
+  (`runs/engine_31.rst`).
+- The engine's routing and physical checks. Run engine-30's detailed
+  routing left 16 shorts on M6 at the edges of tiles 0, 2, 4 and 6, signal
+  wires against the tile's obstruction and the engine's straps (run
+  engine-10: 163,709 markers after one bounded pass). On run engine-10,
+  sign-off's routing check was still in its strips of the die when work
+  stopped, and two LVS runs beside others were stopped by memory guards at
+  12 to 13 GB, so neither has a verdict. The levels check fails: the tile's last whole run says OPEN, and
   the sources changed after it; the goals check passes (lane throughput
   from the bench). The DRC check could not run: the sign-off process grew to 42.7 GB on the
   DRC windows of the 683.6 MB GDS and the kernel killed it (this machine
   has 47 GB). Run engine-11's global route has 6,072 overflow with M7 left
   at full capacity (35,225 with it cut like the other layers); its detailed
   routing has not run.
-- The engine's layout of run engine-10 holds the tile's early abstract,
-  which differs from the routed tile's LEF in its obstructions (macros
-  check). The floorplan reads the routed tile's LEF since run engine-12,
-  and runs engine-20 and engine-21 hold run tile-11's; none of them has
-  been routed in detail.
-- Electrical and clocks (run engine-10): slew over 320 ps at 2,081 pins at
-  SS (worst 919.5 ps), capacitance over its limit at 3 pins; clock slew up
-  to 667.3 ps against 60 ps at TT (1,264 clock pins) and port-register skew
-  up to 87.8 ps against 45.5 ps.
+- Electrical and clocks (run engine-30): slew over 320 ps at 670 pins at
+  SS, 384 at TT and 385 at FF, the worst on the scan enable's net; clock
+  slew up to 104.7 ps against 60 ps at TT at 7 clock pins of the dQ
+  stage. Run engine-10 had 2,081 slew pins and clock slew up to 667.3 ps.
 - Static IR drop (run engine-10): VSS 2.16% against 2% (VDD 1.69%), at a
   clock leaf buffer of the west strip.
 - Flat insertion delay and skew (run engine-10 with tile-6): 898.6 ps and
