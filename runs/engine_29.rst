@@ -220,3 +220,23 @@ engine-30: a full engine run has never ended on this 47 GB machine, and
 the DRC windows alone took the process to 42.7 GB on engine-10. The
 function checks of 049585b (design, bench, coverage, mutants) are those
 of the sections above.
+
+Three further ``--only`` runs on the same database ran beside one another
+and beside ``make cell-checks-engine check-targets-engine``:
+
+- grid (7 of 7) and power (4 of 4) pass, with the engine at 390.3 mW; ir
+  is open, static drop on VSS 2.54% against 2% (17.8 mV at
+  ``clkdelay_240`` in the south-west corner), VDD within its limit.
+- routing fails, 4 of 6 items passing: the shorts item finds 5 shorts of
+  signal nets to VDD or VSS on M6 and V6 at the tile edges
+  (``net9189``, ``dk1_rdata[120]``, ``kv_read_data[725]`` and
+  ``[1222]``), the router's markers; the rules item has no verdict, since
+  the kernel killed its eighth strip of the die (14.8 GB) for memory.
+- lvs: the kernel killed the sign-off process for memory at 24.8 GB while
+  it read the layout.
+
+``make cell-checks-engine`` passes (SLVT 19.6%, at most 12 loads a
+register). ``make check-targets-engine`` passes 17 of its 18 items and
+fails the routing-layer setting item, which reads the global router's
+range (M2 to M8, with M8 at zero capacity) as a setting above M7; its item
+on the layout finds no signal shape above M7.

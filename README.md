@@ -38,8 +38,8 @@ machine, `runs/tile_20.rst`) has its GDS, views and a whole sign-off
 verdict with slack and electrical open; the engine of commit 049585b
 (run engine-30) is routed to 16 router markers and finished, with verdicts
 of 16 sign-off checks and size, slack, electrical and clocks open (see
-Open); its views are not written, and routing, drc and lvs have no
-verdict on any engine. Each run's
+Open), and its views are written; drc and lvs have no verdict on any
+engine, and sign-off's routing check fails on its shorts. Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
 last changed it. CI passed on a clean clone of 5b2069f (22.6 minutes); later commits change
 records and this page only. The machine that held the routed run
@@ -139,8 +139,8 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068; engine-29 1,777; engine-30 1,732; engine-31 1,921; engine-33 2,248 | runs engine-10 to engine-33; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
-| Static IR drop, top share | 2% | VSS 2.16% (15.1 mV), VDD 1.69%, static, at the simulated workload's power; open | ir check on run engine-10 |
-| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing, DRC and LVS checks not run; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Static IR drop, top share | 2% | VSS 2.54% (17.8 mV), VDD within its limit, static, at the simulated workload's power (390.3 mW); run engine-10 2.16%; open | ir check on run engine-30 |
+| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing check failing on 5 shorts to the supplies at tile edges, DRC not run and LVS killed for memory; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); one `--only` run of 16 checks on run engine-30 (RTL 049585b): structure, equiv, gatesim, rtl, crossings, placement, parasitics and corners pass, size, slack, electrical and clocks open (clock slew 104.7 ps at 7 pins), macros, sdc, constrained and exceptions pass; in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | runs engine-30 (`runs/engine_29.rst`) and engine-10 (`runs/engine_signoff.rst`); open |
 
@@ -184,13 +184,16 @@ are estimates.
   Neither is clean; the misses are in `signoff/pending` and under Open.
 - Views of both levels for integration: LEF and Liberty a corner to a
   session from the finished database, with the SPEF, netlist, GDS and SDC
-  gathered by `make handoff` (ran on runs tile-6 and engine-10).
+  gathered by `make handoff` (ran on runs tile-6 and engine-10); `make
+  engine-views` wrote run engine-30's LEF and its three Liberty views.
 - Checks of the project's own on the routed levels: SLVT share and
-  register loads (tile 19.3% and 19 loads at most; engine 20.1% and 12
-  loads at most: pass), floorplan targets on the finished engine (die,
-  tile rows and orientation, pins facing the spine, channels 10.71 to
-  10.85 um: pass), stage slack (tile: fails, listed) and flat timing
-  (measured: fails insertion and skew, listed). The four-state reset
+  register loads (tile 19.3% and 19 loads at most; engine-30 19.6% and 12
+  loads at most: pass), floorplan targets on the finished engine (run
+  engine-30: 17 of 18 items pass, among them die, tile rows and
+  orientation, pins facing the spine, channels 10.71 to 10.85 um and no
+  signal shape above M7; the routing-layer setting item fails, listed
+  under Open), stage slack (tile: fails, listed) and flat timing
+  (measured on run engine-10: fails insertion and skew, listed). The four-state reset
   simulation and the tile latency check run in CI. `make signoff` runs the
   scan shift through every chain of both levels and the scan-cut proof;
   both pass on run engine-29's stitched engine (41 chains, commit 049585b)
@@ -292,12 +295,22 @@ are estimates.
   7 of 15,828 clock pins, with port-register skew met; macros (every item),
   sdc, constrained and exceptions pass. The run's verdict is SIGNOFF FAIL
   only because the pending row for run engine-10's macros item matched
-  nothing; the row is removed since. Routing, drc, lvs, grid, power, ir,
-  levels and goals were not run on it. No ECO has run on it. Commits 38ddb83 and b454740
+  nothing; the row is removed since. In further `--only` runs beside one
+  another, grid (7 of 7) and power (4 of 4) pass; routing fails with 5
+  shorts of signal nets to VDD or VSS at tile edges (the router's M6
+  markers), and its rules item has no verdict because the kernel killed a
+  strip of it for memory; lvs was killed for memory at 24.8 GB while it
+  read the layout. IR is open: static drop on VSS 2.54% against 2% (VDD
+  within its limit) at 390.3 mW. Drc, levels and goals did not run on it. No ECO has run on it. Commits 38ddb83 and b454740
   change the RTL after it (Status); run engine-33 of b454740 reads
   -119.1 ps (TNS -20.2 ns), hold -37.7 ps at FF and overflow 2,248 on
   global-route parasitics, and is not routed in detail
   (`runs/engine_31.rst`).
+- `make check-targets-engine` fails one of its 18 items on run engine-30:
+  the routing-layer setting item reads the global router's range, which
+  reaches M8 at zero capacity so that M7 stays open over the tiles, as a
+  setting above M7. Detailed routing stops at M7, and the item that reads
+  the layout finds no signal shape above M7. The check was not changed.
 - The engine's routing and physical checks. Run engine-30's detailed
   routing left 16 shorts on M6 at the edges of tiles 0, 2, 4 and 6, signal
   wires against the tile's obstruction and the engine's straps (run
@@ -315,8 +328,9 @@ are estimates.
   SS, 384 at TT and 385 at FF, the worst on the scan enable's net; clock
   slew up to 104.7 ps against 60 ps at TT at 7 clock pins of the dQ
   stage. Run engine-10 had 2,081 slew pins and clock slew up to 667.3 ps.
-- Static IR drop (run engine-10): VSS 2.16% against 2% (VDD 1.69%), at a
-  clock leaf buffer of the west strip.
+- Static IR drop (run engine-30): VSS 2.54% against 2% (17.8 mV at a
+  clock delay buffer in the south-west corner), VDD within its limit; run
+  engine-10 read 2.16%.
 - Flat insertion delay and skew (run engine-10 with tile-6): 898.6 ps and
   320.7 ps at SS against 600 and 100 ps. The tile flops alone spread
   89.8 ps inside the tile, so the flat limit needs the tile's tree tighter
