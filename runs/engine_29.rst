@@ -235,6 +235,12 @@ and beside ``make cell-checks-engine check-targets-engine``:
 - lvs: the kernel killed the sign-off process for memory at 24.8 GB while
   it read the layout.
 
+``--only lvs,levels,bench,goals -j 4`` then ran alone (21 minutes): lvs
+fails one of its 7 items, a short joining VDD, VSS, ``dk1_rdata[120]`` and
+``kv_read_data[1222]`` through the shorts above; levels is open (the
+tile's last whole run, tile-20, says OPEN); bench (16 of 16) and goals
+(lane throughput 1) pass. Drc did not run on engine-30.
+
 ``make cell-checks-engine`` passes (SLVT 19.6%, at most 12 loads a
 register). ``make check-targets-engine`` passes 17 of its 18 items and
 fails the routing-layer setting item, which reads the global router's

@@ -38,10 +38,10 @@ machine, `runs/tile_20.rst`) has its GDS, views and a whole sign-off
 verdict with slack and electrical open; the engine of commit 049585b
 (run engine-30) is routed to 16 router markers and finished, with verdicts
 of 16 sign-off checks and size, slack, electrical and clocks open (see
-Open), and its views are written; drc and lvs have no verdict on any
-engine, and sign-off's routing check fails on its shorts. Each run's
+Open), and its views are written; sign-off's routing and lvs checks
+fail on its shorts, and drc has no verdict on any engine. Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 5b2069f (22.6 minutes); later commits change
+last changed it. CI passed on a clean clone of 8906b34 (18.5 minutes); later commits change
 records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
@@ -140,9 +140,9 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068; engine-29 1,777; engine-30 1,732; engine-31 1,921; engine-33 2,248 | runs engine-10 to engine-33; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.54% (17.8 mV), VDD within its limit, static, at the simulated workload's power (390.3 mW); run engine-10 2.16%; open | ir check on run engine-30 |
-| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing check failing on 5 shorts to the supplies at tile edges, DRC not run and LVS killed for memory; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing and LVS checks failing on 5 shorts to the supplies at tile edges, DRC not run; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
 | Full sign-off, tile | SIGNOFF PASS | run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
-| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); one `--only` run of 16 checks on run engine-30 (RTL 049585b): structure, equiv, gatesim, rtl, crossings, placement, parasitics and corners pass, size, slack, electrical and clocks open (clock slew 104.7 ps at 7 pins), macros, sdc, constrained and exceptions pass; in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | runs engine-30 (`runs/engine_29.rst`) and engine-10 (`runs/engine_signoff.rst`); open |
+| Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); one `--only` run of 16 checks on run engine-30 (RTL 049585b): structure, equiv, gatesim, rtl, crossings, placement, parasitics and corners pass, size, slack, electrical and clocks open (clock slew 104.7 ps at 7 pins), macros, sdc, constrained and exceptions pass; further `--only` runs on it: grid, power, bench and goals pass, ir and levels open, routing and lvs fail on 5 shorts to the supplies at tile edges, drc not run; in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | runs engine-30 (`runs/engine_29.rst`) and engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
 are estimates.
@@ -299,9 +299,11 @@ are estimates.
   another, grid (7 of 7) and power (4 of 4) pass; routing fails with 5
   shorts of signal nets to VDD or VSS at tile edges (the router's M6
   markers), and its rules item has no verdict because the kernel killed a
-  strip of it for memory; lvs was killed for memory at 24.8 GB while it
-  read the layout. IR is open: static drop on VSS 2.54% against 2% (VDD
-  within its limit) at 390.3 mW. Drc, levels and goals did not run on it. No ECO has run on it. Commits 38ddb83 and b454740
+  strip of it for memory. Lvs, which the kernel killed at 24.8 GB beside
+  those runs, ran alone to a verdict: it fails one of its 7 items, a short
+  that joins VDD, VSS and two signal nets through those shorts. Levels is
+  open (the tile's last run says OPEN) and goals passes. IR is open: static drop on VSS 2.54% against 2% (VDD
+  within its limit) at 390.3 mW. Drc did not run on it. No ECO has run on it. Commits 38ddb83 and b454740
   change the RTL after it (Status); run engine-33 of b454740 reads
   -119.1 ps (TNS -20.2 ns), hold -37.7 ps at FF and overflow 2,248 on
   global-route parasitics, and is not routed in detail
