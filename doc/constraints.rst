@@ -111,8 +111,9 @@ is a macro and the tile's own run covers its inside. The script prints one
 line per rule with the pins it traced, lists every violation, and fails on a
 violation or on anything it cannot trace, such as a cell that is neither a
 buffer nor an inverter by its Liberty function, a missing port or a level
-without scan flops. It has run on one placed tile and one stitched engine,
-both built while the engine had 40 scan ports, and every rule held:
+without scan flops. It last passed, with every rule held, on the databases
+of runs tile-20 and engine-29 (RTL 049585b), the engine with its 41 scan
+ports:
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +122,18 @@ both built while the engine had 40 scan ports, and every rule held:
      - SE pins traced to ``scan_en``
      - ``scan_in`` ports and what they reach
      - ``scan_out`` ports and their drivers
-   * - Tile, ``5_place.odb``
-     - 6,709, through 285 buffers and no inverter
+   * - Tile, run tile-20, ``5_place.odb``
+     - 6,715, through 239 buffers and no inverter
      - 4, reaching 4 SI pins
      - 4, from 4 flop outputs
-   * - Engine, ``5_2_scan_chains.odb``
-     - 12,096 and 8 tile ``scan_en`` pins, through 1 buffer
-     - 40, reaching 8 SI pins and 32 tile ``scan_in`` pins
-     - 40, from 8 flop outputs and 32 tile ``scan_out`` pins
+   * - Engine, run engine-29, ``5_2_scan_chains.odb``
+     - 15,747 and 8 tile ``scan_en`` pins, through 1 buffer and no inverter
+     - 41, reaching 9 SI pins and 32 tile ``scan_in`` pins
+     - 41, from 9 flop outputs and 32 tile ``scan_out`` pins
 
-The proof has not run on any later database, so it does not yet cover the
-engine's present 41 scan ports. The make target reads no database past
-these two stages, although the engine's placement repair, the clock tree and
-routing can add buffers to these nets.
+The make target reads no database past these two stages, although the
+engine's placement repair, the clock tree and routing can add buffers to
+these nets.
 
 Port budgets
 ------------

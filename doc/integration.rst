@@ -83,7 +83,8 @@ two-flop synchronizer of its own clock, so hold it low for at least two
 cycles of that clock. The ports of a domain stop taking transfers one cycle
 before its logic enters reset, and every valid and ready that the engine
 drives is low while it is in reset (``hreadyout`` stays high with an OKAY
-response), so you see no transfer from a domain in reset.
+response, except for an access held as the engine interface gives under
+Resets), so you see no transfer from a domain in reset.
 
 .. list-table::
    :header-rows: 1
