@@ -34,7 +34,7 @@ tile-route-global: tile-cts
 # Clock, electrical and timing repairs on the routed database, routed again to no markers
 tile-eco: tile-route
 	@$(STAGE) tile-eco $(TILE)/logs/6_3_eco.log \
-	  --in "$(TILE)/6_2_route.odb $(TILE)/reports/6_2_route_drc.rpt flow/tile/eco.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
+	  --in "$(TILE)/6_2_route.odb flow/tile/eco.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
 	  --out "$(TILE)/6_3_eco.odb" -- \
 	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/tile/eco.tcl
 	@cat $(TILE)/reports/6_3_eco.txt $(TILE)/reports/6_3_eco_corners.txt

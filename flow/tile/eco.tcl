@@ -64,25 +64,6 @@ proc instance_states {} {
   return $states
 }
 
-# Return each signal net's pins with their instances' footprints and places
-proc net_pins {states} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      lassign [dict get $states $name] master location orient
-      lappend entries [list $name [[$iterm getMTerm] getName] [footprint $master] $location $orient]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend entries [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
 # Legalize with the cells of a state list that kept their footprint and place locked, so that only new,
 # resized and moved cells move
 proc legalize_changed {states} {
@@ -130,7 +111,6 @@ puts "eco: electrical misses before the ECO: $misses_before"
 remove_fillers
 global_route -start_incremental
 set states_before [instance_states]
-set pins_before [net_pins $states_before]
 
 # Run the placer once with every cell locked. Buffer insertion legalizes through the placer's grid and
 # crashed in pointOffMacro before the placer had run in the session.
@@ -166,6 +146,12 @@ set tap_pins {}
 set taps 0
 unset_dont_use [get_lib_cells $clock_buffer]
 dict for {leaf_buffer iterms} $far_sinks {
+  # With one load pin insert_buffer ignores -net and buffers the pin on its own leaf net, which adds a
+  # stage instead of taking one away (run tile-20: two single far sinks)
+  if {[llength $iterms] < 2} {
+    puts "eco: 1 far sink of [$leaf_buffer getName] left on its leaf"
+    continue
+  }
   set pins {}
   set sink_x 0.0
   set sink_y 0.0
@@ -189,6 +175,107 @@ dict for {leaf_buffer iterms} $far_sinks {
   incr taps
 }
 set_dont_use $flow_dont_use
+
+# Repair the slew misses that the extracted parasitics show. repair_design judges slew on its own wire
+# estimate, which on run tile-20 passed nets that read up to 476 ps on the extracted parasitics: 61 pins
+# over the kit's 320 ps on 15 nets, each a weak driver (OA21x2, AND4x1, OR3x1, INVx1, BUFx3 to BUFx16f)
+# over 50 to 100 um. The static timer reads these nets' extracted parasitics, so each round takes the
+# nets with a load over the limit less the ECO's slew margin, gives the driver the next drive strength of
+# its function and Vt (the net and its parasitics stay the same), and where there is none drives the
+# net's loads from a buffer beside the driver.
+proc drive_strength {master} {
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> family drive suffix vt]} {
+    return {}
+  }
+  return [list $family $drive $vt]
+}
+
+proc stronger_master {master} {
+  global flow_dont_use
+  lassign [drive_strength $master] family drive vt
+  if {$family eq ""} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet ${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    lassign [drive_strength $name] other other_drive
+    if {$other ne $family || $other_drive <= $drive} continue
+    set barred 0
+    foreach pattern $flow_dont_use {
+      if {[string match $pattern $name] && ![string match *_ASAP7_75t_SL $pattern]} {
+        set barred 1
+      }
+    }
+    if {$barred || [[ord::get_db] findMaster $name] eq "NULL"} continue
+    if {$best eq "" || $other_drive < $best_drive} {
+      set best $name
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+proc repair_extracted_slew {margin rounds} {
+  global report_dir
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set_max_transition [expr {320.0 * (100 - $margin) / 100.0}] [current_design]
+  set upsized 0
+  set buffered 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set rpt $report_dir/6_3_eco_slew_round_$round.rpt
+    report_check_types -max_slew -violators -digits 1 > $rpt
+    # Find each pin's net and driver in the database. With the timer's pin and net queries here, the
+    # ECO session on run tile-20 crashed (signal 11) in this loop; the same queries ran in a session of
+    # their own.
+    set nets [dict create]
+    foreach line [split [exec cat $rpt] "\n"] {
+      if {![regexp {^(\S+)/([^/\s]+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set nets [$net getName] $other
+        }
+      }
+    }
+    puts "eco: slew round $round: [dict size $nets] nets over the limit less $margin%"
+    if {![dict size $nets]} break
+    dict for {net_name driver} $nets {
+      set inst [$driver getInst]
+      set stronger [stronger_master [[$inst getMaster] getName]]
+      if {$stronger ne ""} {
+        replace_cell [get_cells [$inst getName]] $stronger
+        incr upsized
+        continue
+      }
+      # The strongest of its kind already: a buffer beside the driver takes the loads
+      set loads {}
+      foreach other [[$driver getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+        }
+      }
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered
+      incr buffered
+    }
+  }
+  set_max_transition 320 [current_design]
+  puts "eco: slew repair on extracted parasitics: $upsized drivers upsized, $buffered buffers"
+  return [list $upsized $buffered]
+}
+
+set slew_repair [repair_extracted_slew $eco_slew_margin 3]
 
 # Repair slew, capacitance and fanout with scan enable loads in view
 free_test_controls
@@ -247,133 +334,44 @@ dict for {name state} $states_before {
 }
 puts "eco: $added cells added, $resized resized, $swapped swapped in Vt, $removed removed"
 
-# Drop the wires of every net whose pins changed or moved
-set pins_after [net_pins $states_after]
+# Drop the wires of every signal net and route the tile again in detail on the global route's guides.
+# The router, as installed and called here, takes a routed tile with a few dropped nets as a fresh
+# routing in its first pass (pin access and track assignment of every net; a probe on run tile-16 with
+# 10 dropped nets); and with most wires kept, run tile-16's ECO stopped twice at a pin without an access
+# point (DRT-1231) on cells it had not changed, after a first pass that left 42,322 markers against a
+# fresh routing's 27,476.
 set rerouted 0
-dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-
-# Drop the wires of the nets on the cells beside each new, resized or moved cell too, in its row and in
-# the rows above and below. Routing the changes stopped once in pass 0 with DRT-1231 (a pin without an
-# access point), and the router works out each cell's pin access together with its neighbours; with the
-# cell's own row only, run tile-9 stopped so in pass 2, at a scan-enable pin of a flop that was not
-# changed.
-set neighbour_gap [expr {round(0.2 * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-
-# Drop the wires of the signal nets of a cell and of the cells beside it; return how many
-proc drop_nets_around {inst} {
-  global neighbour_gap row_height rows
-  set box [$inst getBBox]
-  set entries [list [list [$box xMin] [$box xMax] $inst]]
-  foreach dy [list -$row_height 0 $row_height] {
-    set y [expr {[$box yMin] + $dy}]
-    if {[dict exists $rows $y]} {
-      lappend entries {*}[dict get $rows $y]
-    }
-  }
-  set dropped 0
-  foreach entry $entries {
-    lassign $entry x_min x_max other
-    if {$x_max < [$box xMin] - $neighbour_gap || $x_min > [$box xMax] + $neighbour_gap} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr dropped
-      }
-    }
-  }
-  return $dropped
-}
-
-set neighbours 0
-foreach name $changed {
-  incr neighbours [drop_nets_around [$block findInst $name]]
-}
-incr rerouted $neighbours
-puts "eco: $neighbours nets of the cells beside [llength $changed] changed cells to route again"
-
-# Drop the wires of the signal nets at the routing stage's markers too. The router's first passes keep
-# every net that still has wires, so markers between such nets would stay until its fourth pass.
-set marker_report $report_dir/6_2_route_drc.rpt
-if {![file exists $marker_report]} {
-  stage_error "routing stage marker report $marker_report missing"
-}
-set marker_nets {}
-set rpt [open $marker_report]
-foreach line [split [read $rpt] "\n"] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {"\\/" /} $name]]
-    }
-    if {$net eq "NULL"} {
-      puts "eco: marker net $name not in the database"
-      continue
-    }
-    if {[$net isSpecial] || [$net getName] in $marker_nets} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-    lappend marker_nets [$net getName]
+    incr rerouted
   }
 }
-close $rpt
-puts "eco: $rerouted nets to route again, [llength $marker_nets] of them at markers"
+puts "eco: wires of $rerouted nets dropped; [llength $changed] cells changed"
 
-# Route in detail. Where the router stops at a pin without an access point (DRT-1231), on a cell that the
-# round did not change as in run tile-9, drop the wires of every net of that cell and of the cells beside
-# it and route again, at most three times; the guides of the global route stay.
-proc detailed_route_eco {log args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
-      return
-    }
-    set text [exec cat $log]
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
-      error "detailed routing failed: $message (see $log)"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "detailed routing stopped at a pin of $name, which is not in the database (see $log)"
-    }
-    set dropped [drop_nets_around $inst]
-    puts "eco: detailed routing stopped at a pin of $name without an access point; $dropped nets of it and the cells beside it dropped, attempt [expr {$attempt + 1}]"
-  }
-}
-
-# Route the changed nets
+# Route the changed nets globally, repair antennas on the guides as the routing stage does, and route
+# in detail
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+repair_antennas -iterations 5
+check_legal eco
 set drc_report $report_dir/6_3_eco_drc.rpt
-detailed_route_eco $report_dir/6_3_eco_route.log -output_drc $drc_report -droute_end_iter $route_end_iteration \
-  -drc_report_iter_step 1 -verbose 1
+tee -file $report_dir/6_3_eco_route.log [list detailed_route -output_drc $drc_report \
+  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1]
 
 # Repair antennas on the detailed routes, routing again after each repair
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  detailed_route_eco $report_dir/6_3_eco_route_antenna_$antenna_rounds.log -output_drc $drc_report \
-    -droute_end_iter $route_end_iteration -verbose 1
+  tee -file $report_dir/6_3_eco_route_antenna_$antenna_rounds.log [list detailed_route -output_drc $drc_report \
+    -droute_end_iter $route_end_iteration -verbose 1]
   incr antenna_rounds
 }
+# Keep the routed database before any check. Run tile-21's session crashed (signal 11) after its
+# routing had ended with no marker and no antenna violation, in the checks that follow, before its save,
+# and the 88 minutes of routing were lost.
+save_stage 6_3_eco_routed
 if {![design_is_routed -verbose]} {
   stage_error "detailed routing left nets unrouted"
 }
@@ -411,7 +409,8 @@ set file [open $report_dir/6_3_eco.txt w]
 puts $file "eco: detailed route violations $violations $kinds"
 puts $file "eco: antenna violations $antennas after $antenna_rounds repair rounds"
 puts $file "eco: cells added $added, resized $resized, swapped in Vt $swapped, removed $removed"
-puts $file "eco: nets routed again $rerouted, of them $neighbours beside changed cells and [llength $marker_nets] at the routing stage's markers"
+puts $file "eco: nets routed again $rerouted (every signal net)"
+puts $file "eco: slew repair on extracted parasitics: [lindex $slew_repair 0] drivers upsized, [lindex $slew_repair 1] buffers"
 puts $file "eco: electrical misses before $misses_before, after $misses_after"
 puts $file [format "eco: SLVT share %.1f%% of cells" $share]
 foreach pin $tap_pins {
