@@ -39,9 +39,13 @@ verdict with slack and electrical open; the engine of commit 049585b
 (run engine-30) is routed to 16 router markers and finished, with verdicts
 of 16 sign-off checks and size, slack, electrical and clocks open (see
 Open), and its views are written; sign-off's routing and lvs checks
-fail on its shorts, and drc has no verdict on any engine. Each run's
+fail on its shorts, and drc has no verdict on any engine. The tile's ECO
+stage on run tile-20 (run tile-21, `runs/tile_21.rst`) repaired setup,
+hold and slew on the extracted parasitics and routed every net again to no
+marker, then crashed before its save, so the tile's sign-off figures are
+still tile-20's. Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 8906b34 (18.5 minutes); later commits change
+last changed it. CI passed on a clean clone of 36db84e (19.1 minutes); later commits change
 records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
@@ -400,6 +404,15 @@ are estimates.
   attempt, with no database. A probe ruled out one cause (pin access on
   the changed placement moving the access point of a pin whose net keeps
   its wires); the cause was not found (`runs/tile_clock_study.rst`).
+  Run tile-21 (commit 36db84e's stage: slew repair by the extracted
+  parasitics, every signal wire dropped and routed again on the global
+  route's guides) on run tile-20's database: setup to +20.4 ps and hold to
+  +10.0 ps on the timer's figures (318 cells added, 78 resized, 67 drivers
+  upsized for slew), then ten router passes to 0 markers in 88 minutes
+  with no antenna violation and no DRT-1231; the session crashed
+  (signal 11) in its checks before the save, so no database was kept. The
+  stage now saves the routed database first; it has not run again
+  (`runs/tile_21.rst`).
   The ECO round on its routed database (`make tile-eco`, run tile-12)
   ran this time: repair_design and setup repair on the extracted
   parasitics changed 188 cells (36 added, 152 resized, 137 swapped in Vt)
