@@ -275,10 +275,11 @@ failed, and fails if either did. ``flat-timing-slow`` and
 ``flat-timing-fast`` run one corner each, and
 ``make -j2 flat-timing-slow flat-timing-fast`` runs them side by side, with
 about 12 GB for each. Make writes both netlists
-into ``build/flat_timing/`` with ``scripts/write_netlist.tcl``, from
-``build/engine/6_2_route.odb`` and ``build/tile/6_2_route.odb``, and reads
-``6_2_route.spef`` beside each database. It builds no stage and stops if
-one of these files is missing. The reports are
+into ``build/flat_timing/`` with ``scripts/write_netlist.tcl``, from the
+finished engine (``build/engine/6_final.odb``) and the tile's database
+before its filler (``build/tile/6_3_eco.odb``, or ``6_2_route.odb`` with
+``TILE_FINAL_FROM=route``), and reads the ``.spef`` beside each. It builds
+no stage and stops if one of these files is missing. The reports are
 ``build/flat_timing/slow.txt`` and ``fast.txt``.
 
 For development on placed databases you can run the script directly with
@@ -291,21 +292,8 @@ the report says that its figures are not a result::
       FLAT_REPORT=build/flat_timing/dev/slow.txt \
       sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
-The script has not yet run on routed data, because neither level has a
-routed database yet. It was developed on the engine's placed database
-(``5_place.odb``, placed with ideal clocks and 40 scan chains) and the
-tile's clock-tree database (``6_1_cts.odb``), with SPEF that OpenROAD
-estimated from placement (``estimate_parasitics -placement -spef_file``),
-so its figures describe that data only. The flat netlist held 567,410
-cells, 88,858 at the top and 59,819 in each tile. Of its drivers, 3,830 had
-no parasitics and none of those had a load. The engine has no clock tree
-yet, so ``clk`` reached its registers between 1.4 and 37.9 ns after the
-port at the slow corner, and the run failed both clock limits there
-(37.9 ns of insertion delay, 36.5 ns of skew, worst setup slack -25.9 ns).
-At the fast corner ``clk`` showed 30.9 ns and 29.9 ns. ``hclk`` showed
-289 ps of insertion delay and 217 ps of skew at the slow corner, and 143 ps
-and 112 ps at the fast corner. A corner took 23 to 24 minutes and 12.1 GB,
-and a run without SPEF took 9 minutes and 5.5 GB.
+It last ran on the finished engine of run engine-10 with the routed tile
+of run tile-6; the README's targets table gives its figures.
 
 The script was seen to fail on each kind of bad input: a missing tile SPEF,
 a tile netlist with one port renamed or with an unknown cell, a tile SPEF
@@ -313,4 +301,4 @@ with every twentieth net removed (23,672 drivers with loads left without
 parasitics), a SPEF estimated from an earlier clock-tree database of the
 tile (2,496), and the SDC with a 41st scan chain against the 40-chain
 engine netlist (port ``scan_in[40]`` not found). A scratch copy with both
-limits raised passed on the placed data without SPEF and exited with 0.
+limits raised passed on placed data without SPEF and exited with 0.

@@ -20,6 +20,7 @@ The records below say what each run showed and what followed.
 
    tile_timing
    engine_first_place
+   flat_timing_dev
    engine_size
    engine_spine
    engine_routing
