@@ -38,3 +38,5 @@ The records below say what each run showed and what followed.
    engine_26
    engine_29
    tile_20
+   engine_31
+   tile_21
