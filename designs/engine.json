@@ -48,6 +48,7 @@
     "rtl/top/fab_dq_path.sv",
     "rtl/top/fab_dq_stage.sv",
     "rtl/top/fab_kv_feeder.sv",
+    "rtl/top/fab_late_select.sv",
     "rtl/top/fab_ld_feeder.sv",
     "rtl/top/fab_loader.sv",
     "rtl/top/fab_loader_port.sv",

@@ -47,12 +47,27 @@ module fab_result_arbiter
   logic [255:0] in_data;
   logic [1:0]   in_kind;
   logic         in_last;
-  logic         out_load;
   logic         skid_valid;
-  logic         skid_valid_next;
   logic [255:0] skid_data;
   logic [1:0]   skid_kind;
   logic         skid_last;
+  logic         waiting;
+  logic         fill;
+  logic [255:0] load_data;
+  logic [1:0]   load_kind;
+  logic         load_last;
+  logic [255:0] held_data;
+  logic [1:0]   held_kind;
+  logic         held_last;
+  logic [255:0] fill_data;
+  logic [1:0]   fill_kind;
+  logic         fill_last;
+  logic [255:0] res_data_next;
+  logic [1:0]   res_kind_next;
+  logic         res_last_next;
+  logic [255:0] skid_data_next;
+  logic [1:0]   skid_kind_next;
+  logic         skid_last_next;
 
   // Select the source of the block in progress
   always_comb begin
@@ -89,16 +104,72 @@ module fab_result_arbiter
   end
 
   // Hold beats in the output register and one skid entry
-  assign out_load = !res_valid | res_ready;
+  // res_ready arrives late in the cycle, so each next value below is computed for both of its states
+  // ahead of it, and res_ready only chooses between the two.
+  assign waiting = skid_valid | in_fire;
+  assign fill = waiting & res_valid;
 
+  // Load from the skid entry first
   always_comb begin
     if (skid_valid) begin
-      skid_valid_next = !out_load;
+      load_data = skid_data;
+      load_kind = skid_kind;
+      load_last = skid_last;
     end else begin
-      skid_valid_next = in_fire & !out_load;
+      load_data = in_data;
+      load_kind = in_kind;
+      load_last = in_last;
     end
   end
 
+  // Keep a stalled beat, or load an empty output register
+  always_comb begin
+    if (res_valid) begin
+      held_data = res_data;
+      held_kind = res_kind;
+      held_last = res_last;
+    end else begin
+      held_data = load_data;
+      held_kind = load_kind;
+      held_last = load_last;
+    end
+  end
+
+  // Catch an arriving beat in the skid entry behind a stalled one
+  always_comb begin
+    if (in_fire && res_valid) begin
+      fill_data = in_data;
+      fill_kind = in_kind;
+      fill_last = in_last;
+    end else begin
+      fill_data = skid_data;
+      fill_kind = skid_kind;
+      fill_last = skid_last;
+    end
+  end
+
+  // Choose the beats by res_ready
+  // Each select is a module of its own, because inside this one synthesis folds the choice into
+  // register enables and puts gates of the hold logic behind res_ready again.
+  fab_late_select #(
+    .WIDTH(259)
+  ) u_res_select (
+    .select(res_ready),
+    .data1 ({load_data, load_kind, load_last}),
+    .data0 ({held_data, held_kind, held_last}),
+    .result({res_data_next, res_kind_next, res_last_next})
+  );
+
+  fab_late_select #(
+    .WIDTH(259)
+  ) u_skid_select (
+    .select(res_ready),
+    .data1 ({skid_data, skid_kind, skid_last}),
+    .data0 ({fill_data, fill_kind, fill_last}),
+    .result({skid_data_next, skid_kind_next, skid_last_next})
+  );
+
+  // Register the handshake state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner <= OWNER_NONE;
@@ -110,31 +181,28 @@ module fab_result_arbiter
       acc_out_ready <= 1'b0;
     end else begin
       owner <= owner_next;
-      skid_valid <= skid_valid_next;
-      if (out_load) begin
-        res_valid <= skid_valid | in_fire;
-        res_kind <= skid_valid ? skid_kind : in_kind;
-        res_last <= skid_valid ? skid_last : in_last;
+      res_kind <= res_kind_next;
+      res_last <= res_last_next;
+      if (res_ready) begin
+        skid_valid <= 1'b0;
+        res_valid <= waiting;
+        dq_ready <= (owner_next == OWNER_DQ);
+        acc_out_ready <= (owner_next == OWNER_ACC);
+      end else begin
+        skid_valid <= fill;
+        res_valid <= res_valid | waiting;
+        dq_ready <= (owner_next == OWNER_DQ) & !fill;
+        acc_out_ready <= (owner_next == OWNER_ACC) & !fill;
       end
-      dq_ready <= (owner_next == OWNER_DQ) & !skid_valid_next;
-      acc_out_ready <= (owner_next == OWNER_ACC) & !skid_valid_next;
     end
   end
 
-  // Load data from the skid entry first
+  // Register the beats
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        res_data <= skid_data;
-      end else begin
-        res_data <= in_data;
-      end
-    end
-    if (in_fire && !out_load) begin
-      skid_data <= in_data;
-      skid_kind <= in_kind;
-      skid_last <= in_last;
-    end
+    res_data <= res_data_next;
+    skid_data <= skid_data_next;
+    skid_kind <= skid_kind_next;
+    skid_last <= skid_last_next;
   end
 
   // Report the last beat of a dQ block one cycle after it leaves on result-out
