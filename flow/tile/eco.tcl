@@ -5,6 +5,7 @@ source flow/common/checks.tcl
 source flow/common/report.tcl
 source flow/tile/settings.tcl
 source flow/tile/backend_settings.tcl
+source flow/tile/eco_reports.tcl
 
 # Extract the routed tile in a session of its own. Extraction rewrites the wires that it reads and
 # drops the router's patches, so this session keeps the routed wires as they are for the router.
@@ -33,22 +34,6 @@ set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Return the electrical misses by kind, the worst over the corners, written to a report
-proc electrical_misses {file_name} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file_name
-  set counts [dict create slew 0 capacitance 0 fanout 0]
-  set kind ""
-  set file [open $file_name]
-  foreach line [split [read $file] "\n"] {
-    regexp {^max (slew|capacitance|fanout)} $line -> kind
-    if {$kind ne "" && [string match "*(VIOLATED)*" $line]} {
-      dict incr counts $kind
-    }
-  }
-  close $file
-  return $counts
-}
 
 # Return a master's name without its Vt flavour, whose cells share one layout of pins
 proc footprint {master} {
@@ -81,23 +66,6 @@ proc legalize_changed {states} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-}
-
-# Return the clock arrival of pins against the mean of every register at one corner
-proc arrival_over_mean {pins corner} {
-  sta::worst_slack_cmd max
-  set mids {}
-  foreach pin [sta::all_registers -clock_pins] {
-    lassign [clock_arrivals $pin $corner] early late
-    lappend mids [expr {($early + $late) / 2.0}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-  set offsets {}
-  foreach pin $pins {
-    lassign [clock_arrivals $pin $corner] early late
-    lappend offsets [expr {($early + $late) / 2.0 - $mean}]
-  }
-  return $offsets
 }
 
 # Time the routed tile
@@ -351,9 +319,14 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted nets dropped; [llength $changed] cells changed"
 
-# Route the changed nets globally, repair antennas on the guides as the routing stage does, and route
+# Route every net globally again, repair antennas on the guides as the routing stage does, and route
 # in detail
-global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+# The incremental global route gave the changed nets guides around the congested middle of the tile: in
+# run tile-22 the upsized column buffer driver's net had guides from x 4.6 to 99.2 um for cells between
+# 22.1 and 63.8 um, three times its routed capacitance, and setup fell to -215.6 ps with 108 slew misses.
+global_route -end_incremental
+tee -file $report_dir/6_3_eco_global.log [list global_route -congestion_iterations 50 \
+  -congestion_report_file $report_dir/6_3_eco_congestion.rpt -verbose]
 repair_antennas -iterations 5
 check_legal eco
 set drc_report $report_dir/6_3_eco_drc.rpt
@@ -368,59 +341,22 @@ while {[check_antennas] && $antenna_rounds < 3} {
     -droute_end_iter $route_end_iteration -verbose 1]
   incr antenna_rounds
 }
-# Keep the routed database before any check. Run tile-21's session crashed (signal 11) after its
-# routing had ended with no marker and no antenna violation, in the checks that follow, before its save,
-# and the 88 minutes of routing were lost.
+# Save the routed database and leave the checks to a session of their own
+# Runs tile-21 and tile-22 crashed (signal 11) in this session's checks after clean routing: tile-21
+# lost its 88 minutes of routing, and tile-22 died in check_supplies after this save.
 save_stage 6_3_eco_routed
-if {![design_is_routed -verbose]} {
-  stage_error "detailed routing left nets unrouted"
-}
 
-# Count the router's markers
-set violations 0
-set kinds [dict create]
-set rpt [open $drc_report]
-foreach line [split [read $rpt] "\n"] {
-  if {[regexp {^\s*violation type:\s*(.*\S)} $line -> kind]} {
-    incr violations
-    dict incr kinds $kind
-  }
-}
-close $rpt
-set antennas [check_antennas -report_file $report_dir/6_3_eco_antennas.rpt]
-
-# Save before extraction, which drops the router's patches
-check_supplies eco
-save_stage 6_3_eco
-
-# Time the repaired tile on extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/6_3_eco.spef
-read_corner_parasitics $build_dir/6_3_eco.spef
-check_constraints eco
-report_stage eco 6_3_eco
-report_corners eco 6_3_eco "extracted parasitics"
-report_insertion eco $report_dir/6_3_eco_clock.txt slow
-set misses_after [electrical_misses $report_dir/6_3_eco_after_electrical.rpt]
-
-# Write the ECO figures
-set file [open $report_dir/6_3_eco.txt w]
-puts $file "eco: detailed route violations $violations $kinds"
-puts $file "eco: antenna violations $antennas after $antenna_rounds repair rounds"
+# Write the repair figures and the moved clock sinks for the checks stage
+set file [open $report_dir/6_3_eco_route.txt w]
 puts $file "eco: cells added $added, resized $resized, swapped in Vt $swapped, removed $removed"
 puts $file "eco: nets routed again $rerouted (every signal net)"
 puts $file "eco: slew repair on extracted parasitics: [lindex $slew_repair 0] drivers upsized, [lindex $slew_repair 1] buffers"
-puts $file "eco: electrical misses before $misses_before, after $misses_after"
-puts $file [format "eco: SLVT share %.1f%% of cells" $share]
+puts $file "eco: electrical misses before the ECO $misses_before"
+puts $file "eco: antenna repair rounds after detailed routing $antenna_rounds"
+close $file
+set file [open $report_dir/6_3_eco_taps.txt w]
 foreach pin $tap_pins {
-  set name [get_full_name $pin]
-  set offsets {}
-  foreach corner [dict keys $analysis_corners] {
-    lappend offsets [format "%s %+.1f ps" $corner [arrival_over_mean [list $pin] $corner]]
-  }
-  puts $file [format "eco: clock tap %s: arrival over the mean %s, slew %.1f ps (slow corner)" \
-    $name [join $offsets ", "] [get_property $pin slew_max]]
+  puts $file [get_full_name $pin]
 }
 close $file
-puts [exec cat $report_dir/6_3_eco.txt]
+puts [exec cat $report_dir/6_3_eco_route.txt]
