@@ -40,3 +40,4 @@ The records below say what each run showed and what followed.
    tile_20
    engine_31
    tile_21
+   engine_34

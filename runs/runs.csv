@@ -101,3 +101,7 @@ engine-33,engine,b454740 (the accumulator's output queue as two entries with poi
 engine-33,engine,b454740 (the accumulator's output queue as two entries with pointers) with the flow of 02bdfce; run tile-20's LEF and final views,global route,-119.1,-20218.4,-37.7,2248,,,,"overflow 2248 (M3 1454, M5 488, M7 162, M6 105); hold -22.0 ps at SS and -37.7 ps at FF (TNS -1.45 ns); FF setup +18.0 ps; no accumulator or memory read path among the 20 worst; worst: res_ready into the result arbiter's dq_sent (-119.1 ps, the register three wire buffers from its port with its clock 125 ps ahead of the port budget's), the loader's head_kind[1] and head_key into the write groups and write enables (-101.5 ps), the reset copy g_logic[8] into the preload and entry gates (-90.4 ps), dqr_valid into the dQ stage (-75.6 ps); runs/engine_31.rst"
 engine-30,engine,049585b with the flow of 755595f; run tile-20's LEF and final views,sign-off (16 checks),-172.0,-9027.0,-30.5,,16,16965,,"signoff run --only of 16 checks from a worktree at 05296ae, 93 min at -j 8: structure, equiv, gatesim 24/24, rtl, crossings 8/8, placement, parasitics, corners, sdc, constrained and exceptions pass; macros passes every item and fails on the stale engine-10 pending row; size (71242 cells), slack (setup -172.0 ps at SS at 240 endpoints; hold -30.5 ps at FF at 850), electrical (670 slew pins at SS, worst 830.8 ps on the scan enable) and clocks (clock slew 104.7 ps at 7 pins at TT) open; runs/excerpts/engine_30_signoff.txt"
 tile-21,tile,1737518 (tile flow of 36db84e less the save before the checks),ECO (crashed after routing),20.4,,10.0,,0,,,"ECO on run tile-20's routed database, 12 threads: before it -34.7 ps setup at SS and -19.2 ps hold at FF on extracted parasitics; slew repair on the extracted parasitics (67 drivers upsized, 17 buffers) and repair_design (12 buffers); setup to +20.4 ps and hold to +10.0 ps on the timer's figures (289 hold buffers; 318 cells added, 78 resized); every signal wire dropped and routed again: 10 passes to 0 markers in 88 min, 19.0 GB, no antenna violation; the session crashed (signal 11) in the checks before its save, so no database; runs/tile_21.rst"
+engine-34,engine,b454740 with the flow of 60cbeda (global-route runs inside tiles moved out); engine-33's clock-tree database; run tile-20's LEF and final views,global route,-119.1,-20218.4,-37.7,2248,,,,"3 threads; engine-33's global-route stage again with the guide move: 9 runs moved out of the tiles, none left; overflow and slack as engine-33; not routed in detail; runs/engine_34.rst"
+engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,place,4.7,0.0,19.9,,,15286.2,92050,"3 threads from synthesis (79,487 top cells synthesized, engine-33 78,028); runs/engine_34.rst"
+engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,clock tree,-4.2,-4.2,-4.3,,,16906.5,103244,"registers of clk 354.5-576.0 ps (mean 560.0), memories 517.0-537.4 ps, tile pins 354.5-371.4 ps on placement parasitics; FF setup +153.7 ps; runs/engine_34.rst"
+engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,global route,-103.5,-2570.5,-22.3,2606,,,,"overflow 2606 (M3 1133, M5 806, M7 487, M6 128); 17 runs moved out of the tiles, none left; hold +9.7 ps at SS and -22.3 ps at FF (TNS -0.85 ns); FF setup +63.8 ps; no res_ready path among the worst; worst: cfg_scale[7] into the scale pins of tiles 7 and 6 (-103.5 ps, one register through five wire buffers to all eight tiles), the reset copy g_logic[8] into an accumulator entry gate (-70.0 ps), head_kind into group_addr and write_qd_we (-67.8 ps), dq_ready into the dQ1 memory's address (-67.3 ps); not routed in detail; runs/engine_34.rst"
