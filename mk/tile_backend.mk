@@ -1,6 +1,6 @@
 # Tile clock tree, routing and finishing
 
-.PHONY: tile-cts tile-route-global tile-route tile-eco-route tile-eco tile-final tile-picture
+.PHONY: tile-cts tile-route-global tile-route tile-eco-repair tile-eco-route tile-eco tile-final tile-picture
 
 # Detailed routing passes; empty for the settings' bound
 TILE_ROUTE_END_ITER ?=
@@ -31,12 +31,20 @@ tile-route-global: tile-cts
 	@grep -h Total $(TILE)/reports/6_2_route_global.log | tail -n 1
 	@cat $(TILE)/reports/6_2_global_route_corners.txt
 
-# Clock, electrical and timing repairs on the routed database, routed again to no markers
-tile-eco-route: tile-route
-	@$(STAGE) tile-eco-route $(TILE)/logs/6_3_eco_route.log \
+# Clock, electrical and timing repairs on the routed database, with every signal wire dropped
+tile-eco-repair: tile-route
+	@$(STAGE) tile-eco-repair $(TILE)/logs/6_3_eco_repair.log \
 	  --in "$(TILE)/6_2_route.odb flow/tile/eco.tcl flow/tile/eco_reports.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
-	  --out "$(TILE)/6_3_eco_routed.odb $(TILE)/reports/6_3_eco_route.txt $(TILE)/reports/6_3_eco_taps.txt $(TILE)/reports/6_3_eco_drc.rpt" -- \
+	  --out "$(TILE)/6_3_eco_repaired.odb $(TILE)/reports/6_3_eco_repairs.txt $(TILE)/reports/6_3_eco_taps.txt" -- \
 	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/tile/eco.tcl
+	@cat $(TILE)/reports/6_3_eco_repairs.txt
+
+# The repaired tile routed again from scratch, to no markers
+tile-eco-route: tile-eco-repair
+	@$(STAGE) tile-eco-route $(TILE)/logs/6_3_eco_route.log \
+	  --in "$(TILE)/6_3_eco_repaired.odb flow/tile/eco_route.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
+	  --out "$(TILE)/6_3_eco_routed.odb $(TILE)/reports/6_3_eco_route.txt $(TILE)/reports/6_3_eco_drc.rpt" -- \
+	  $(TILE_ENV) LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/tile/eco_route.tcl
 	@cat $(TILE)/reports/6_3_eco_route.txt
 
 # Checks, extraction and timing of the ECO's routed database, in a session of its own
@@ -45,7 +53,7 @@ tile-eco: tile-eco-route
 	  --in "$(TILE)/6_3_eco_routed.odb $(TILE)/reports/6_3_eco_taps.txt $(TILE)/reports/6_3_eco_drc.rpt flow/tile/eco_checks.tcl flow/tile/eco_reports.tcl $(TILE_BACKEND_TCL) $(TILE_SDC)" \
 	  --out "$(TILE)/6_3_eco.odb" -- \
 	  $(TILE_ENV) $(OPENROAD) flow/tile/eco_checks.tcl
-	@cat $(TILE)/reports/6_3_eco_route.txt $(TILE)/reports/6_3_eco.txt $(TILE)/reports/6_3_eco_corners.txt
+	@cat $(TILE)/reports/6_3_eco_repairs.txt $(TILE)/reports/6_3_eco_route.txt $(TILE)/reports/6_3_eco.txt $(TILE)/reports/6_3_eco_corners.txt
 
 # Filler, then the GDS by KLayout from the final DEF
 tile-final: $(TILE_FINAL_PREREQ)

@@ -302,7 +302,7 @@ dict for {name state} $states_before {
 }
 puts "eco: $added cells added, $resized resized, $swapped swapped in Vt, $removed removed"
 
-# Drop the wires of every signal net and route the tile again in detail on the global route's guides.
+# Drop the wires of every signal net, so that the tile is routed again from scratch.
 # The router, as installed and called here, takes a routed tile with a few dropped nets as a fresh
 # routing in its first pass (pin access and track assignment of every net; a probe on run tile-16 with
 # 10 dropped nets); and with most wires kept, run tile-16's ECO stopped twice at a pin without an access
@@ -319,44 +319,24 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted nets dropped; [llength $changed] cells changed"
 
-# Route every net globally again, repair antennas on the guides as the routing stage does, and route
-# in detail
+# Save the repaired tile without signal wires for the routing stage, which routes it from scratch in a
+# session of its own
 # The incremental global route gave the changed nets guides around the congested middle of the tile: in
 # run tile-22 the upsized column buffer driver's net had guides from x 4.6 to 99.2 um for cells between
 # 22.1 and 63.8 um, three times its routed capacitance, and setup fell to -215.6 ps with 108 slew misses.
-global_route -end_incremental
-tee -file $report_dir/6_3_eco_global.log [list global_route -congestion_iterations 50 \
-  -congestion_report_file $report_dir/6_3_eco_congestion.rpt -verbose]
-repair_antennas -iterations 5
-check_legal eco
-set drc_report $report_dir/6_3_eco_drc.rpt
-tee -file $report_dir/6_3_eco_route.log [list detailed_route -output_drc $drc_report \
-  -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1]
-
-# Repair antennas on the detailed routes, routing again after each repair
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  tee -file $report_dir/6_3_eco_route_antenna_$antenna_rounds.log [list detailed_route -output_drc $drc_report \
-    -droute_end_iter $route_end_iteration -verbose 1]
-  incr antenna_rounds
-}
-# Save the routed database and leave the checks to a session of their own
-# Runs tile-21 and tile-22 crashed (signal 11) in this session's checks after clean routing: tile-21
-# lost its 88 minutes of routing, and tile-22 died in check_supplies after this save.
-save_stage 6_3_eco_routed
+# A full global route after the incremental one in this session crashed (signal 11) in run tile-23.
+save_stage 6_3_eco_repaired
 
 # Write the repair figures and the moved clock sinks for the checks stage
-set file [open $report_dir/6_3_eco_route.txt w]
+set file [open $report_dir/6_3_eco_repairs.txt w]
 puts $file "eco: cells added $added, resized $resized, swapped in Vt $swapped, removed $removed"
 puts $file "eco: nets routed again $rerouted (every signal net)"
 puts $file "eco: slew repair on extracted parasitics: [lindex $slew_repair 0] drivers upsized, [lindex $slew_repair 1] buffers"
 puts $file "eco: electrical misses before the ECO $misses_before"
-puts $file "eco: antenna repair rounds after detailed routing $antenna_rounds"
 close $file
 set file [open $report_dir/6_3_eco_taps.txt w]
 foreach pin $tap_pins {
   puts $file [get_full_name $pin]
 }
 close $file
-puts [exec cat $report_dir/6_3_eco_route.txt]
+puts [exec cat $report_dir/6_3_eco_repairs.txt]
