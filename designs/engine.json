@@ -45,6 +45,7 @@
     "rtl/top/fab_ahb_regs.sv",
     "rtl/top/fab_bcast_source.sv",
     "rtl/top/fab_copy_reg.sv",
+    "rtl/top/fab_copy_word.sv",
     "rtl/top/fab_dq_path.sv",
     "rtl/top/fab_dq_stage.sv",
     "rtl/top/fab_kv_feeder.sv",

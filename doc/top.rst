@@ -280,11 +280,12 @@ The second table lists the other duplicated registers. Each drives only its
 share of the original's loads. Synthesis can merge equal registers of one
 module whatever their attributes, so each copy of the L/D, P/dS, preload,
 returned-beat and output-queue selects is an instance of the one-bit
-register ``fab_copy_reg``. The other copies carry the ``keep`` attribute,
-and each is a register of its own in the synthesized netlist. A copy that is
-loaded from its original changes one edge after it. A copy that is loaded
-with the original's own input, or from a decode, changes at the same edge as
-the register it stands for.
+register ``fab_copy_reg``, and each tile's copy of the scale is an instance
+of the 32-bit register ``fab_copy_word``. The other copies carry the
+``keep`` attribute, and each is a register of its own in the synthesized
+netlist. A copy that is loaded from its original changes one edge after it.
+A copy that is loaded with the original's own input, or from a decode,
+changes at the same edge as the register it stands for.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +298,10 @@ the register it stands for.
      - ``g_logic[10]`` (tiles 0 to 3), ``g_logic[11]`` (tiles 4 to 7)
      - from the original, one edge later
      - ``rst_n`` of tile t
+   * - ``g_scale_copy[t].u_copy``, one of 32 bits per tile
+     - ``u_pass_ctrl/cfg_scale``
+     - from the original, one edge later
+     - ``scale`` of tile t
    * - ``u_sequencer/u_bcast/g_copy[c].copy``, four of 256 bits
      - broadcast source (``source``)
      - from the original, one edge later
@@ -350,7 +355,11 @@ Pass control to sequencer, dQ path and tiles:
 
 * ``pass_start`` (pulse), with ``cfg_query_blocks[5:0]``,
   ``cfg_key_blocks[7:0]``, ``cfg_key_base[7:0]`` and ``cfg_scale[31:0]``,
-  stable from ``pass_start`` to the end of the pass.
+  stable from ``pass_start`` to the end of the pass. The tiles read the
+  scale from copies of their own, which change one edge after
+  ``cfg_scale``. The scheduler starts at that same edge, and a tile loads
+  the scale no earlier than five edges later, at the end of its first issue
+  (assertion ``a_scale_copy``).
 
 Sequencer and dQ path to pass control:
 

@@ -930,6 +930,23 @@ module fab_engine
     .rdata (dq1_rdata)
   );
 
+  // Copy the scale for each tile
+  // Each copy stands beside its tile, so the wire across the die ends at a
+  // register and not in the tile's input budget. A copy takes cfg_scale one
+  // edge after the capture, and the tiles first load it five edges later.
+  logic [TILES-1:0][31:0] tile_scale;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_scale_copy
+    fab_copy_word u_copy (
+      .clk (clk),
+      .d   (cfg_scale),
+      .q   (tile_scale[t])
+    );
+
+    // Every tile load sees the captured scale
+    a_scale_copy: assert property (@(posedge clk) disable iff (!compute_rst_n[RESET_PASS] || !checks_on) !(tile_in_valid || tile_sc_col_we || tile_sc_row_we || tile_kb_we) || (tile_scale[t] == cfg_scale));
+  end
+
   // Tiles
   // Column copy c feeds tiles 2c (south) and 2c + 1 (north).
   fab_tile u_tile0 (
@@ -938,7 +955,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:0]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[0]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -974,7 +991,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[1]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1010,7 +1027,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:8]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[2]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1046,7 +1063,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:12]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[3]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1082,7 +1099,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[19:16]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[4]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1118,7 +1135,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:20]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[5]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1154,7 +1171,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[27:24]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[6]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
@@ -1190,7 +1207,7 @@ module fab_engine
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:28]),
-    .scale            (cfg_scale),
+    .scale            (tile_scale[7]),
     .in_valid         (tile_in_valid),
     .in_phase         (tile_in_phase),
     .in_acc           (tile_in_acc),
