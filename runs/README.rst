@@ -41,3 +41,4 @@ The records below say what each run showed and what followed.
    engine_31
    tile_21
    engine_34
+   tile_22

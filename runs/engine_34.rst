@@ -84,3 +84,35 @@ an accumulator entry gate (-70.0 ps), the loader's ``head_kind`` into
 mostly on M3 (1,133), M5 (806) and M7 (487); where it lies was not read.
 Engine-35 was not routed in detail: the tile's ECO routing held the
 memory, and an engine routing takes about two hours.
+
+Run engine-36: a scale copy beside each tile
+--------------------------------------------
+
+Commit aab1f8f gives each tile a 32-bit copy of ``cfg_scale``
+(``fab_copy_word``), which follows it one edge later; the tiles first load
+the scale five edges after the capture (assertion ``a_scale_copy``). Run
+engine-36 is that commit from synthesis with the flow of 60cbeda, 3
+threads, on run tile-20's LEF and final views (copied aside, since the
+tile's views were about to be written again).
+
+======================  ====================  ===================
+Figure                  engine-35             engine-36
+======================  ====================  ===================
+synthesized top cells   79,487                80,031
+place (ideal clock)     +4.7 ps               +6.3 ps
+clock tree: setup SS    -4.2 ps (-0.004 ns)   -10.3 ps (-0.05 ns)
+clock tree: hold FF     -4.3 ps               +1.8 ps
+global route: setup SS  -103.5 ps (-2.57 ns)  -97.6 ps (-2.09 ns)
+global route: setup FF  +63.8 ps              +46.0 ps
+global route: hold FF   -22.3 ps (-0.85 ns)   -27.0 ps (-1.80 ns)
+global route: overflow  2,606                 1,974
+tile runs moved         17                    2
+======================  ====================  ===================
+
+No ``cfg_scale`` path is among the worst. They are the loader's
+``head_kind[2]`` into ``group_addr`` (-97.6 ps), the reset copy
+``g_logic[8]`` into the accumulator's preload gates (-88.8 ps), the
+loader's ``head_key`` into ``write_kv_we`` (-74.7 ps) and the dV1
+memory's read data into ``entry_data`` (-69.2 ps). Hold at FF grew from
+-0.85 to -1.80 ns of TNS; its endpoints were not read. Engine-36 was not
+routed in detail.

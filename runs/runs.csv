@@ -105,3 +105,8 @@ engine-34,engine,b454740 with the flow of 60cbeda (global-route runs inside tile
 engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,place,4.7,0.0,19.9,,,15286.2,92050,"3 threads from synthesis (79,487 top cells synthesized, engine-33 78,028); runs/engine_34.rst"
 engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,clock tree,-4.2,-4.2,-4.3,,,16906.5,103244,"registers of clk 354.5-576.0 ps (mean 560.0), memories 517.0-537.4 ps, tile pins 354.5-371.4 ps on placement parasitics; FF setup +153.7 ps; runs/engine_34.rst"
 engine-35,engine,6d865a5 (res_ready chooses between precomputed next values in fab_late_select) with the flow of 60cbeda; run tile-20's LEF and final views,global route,-103.5,-2570.5,-22.3,2606,,,,"overflow 2606 (M3 1133, M5 806, M7 487, M6 128); 17 runs moved out of the tiles, none left; hold +9.7 ps at SS and -22.3 ps at FF (TNS -0.85 ns); FF setup +63.8 ps; no res_ready path among the worst; worst: cfg_scale[7] into the scale pins of tiles 7 and 6 (-103.5 ps, one register through five wire buffers to all eight tiles), the reset copy g_logic[8] into an accumulator entry gate (-70.0 ps), head_kind into group_addr and write_qd_we (-67.8 ps), dq_ready into the dQ1 memory's address (-67.3 ps); not routed in detail; runs/engine_34.rst"
+engine-36,engine,aab1f8f (a 32-bit copy of cfg_scale beside each tile) with the flow of 60cbeda; run tile-20's LEF and final views (copied to build/tile20_views),place,6.3,0.0,19.9,,,15399.1,92534,"3 threads from synthesis (80,031 top cells synthesized); runs/engine_34.rst"
+engine-36,engine,aab1f8f (a 32-bit copy of cfg_scale beside each tile) with the flow of 60cbeda; run tile-20's LEF and final views (copied to build/tile20_views),clock tree,-10.3,-47.7,1.8,,,17131.5,105002,"registers of clk 354.4-572.7 ps (mean 556.5), memories 517.6-538.9 ps, tile pins 354.4-371.1 ps on placement parasitics; FF setup +150.4 ps; runs/engine_34.rst"
+engine-36,engine,aab1f8f (a 32-bit copy of cfg_scale beside each tile) with the flow of 60cbeda; run tile-20's LEF and final views (copied to build/tile20_views),global route,-97.6,-2087.6,-27.0,1974,,,,"overflow 1974 (M3 1130, M5 492, M6 309); 2 runs moved out of the tiles, none left; hold -2.2 ps at SS and -27.0 ps at FF (TNS -1.80 ns); FF setup +46.0 ps; no cfg_scale path among the worst; worst: head_kind[2] into group_addr (-97.6 ps), the reset copy g_logic[8] into the preload gates (-88.8 ps), head_key into write_kv_we (-74.7 ps), the dV1 memory's read data into entry_data (-69.2 ps); not routed in detail; runs/engine_34.rst"
+tile-22,tile,1737518 (tile flow of 36db84e),ECO (checks in a new session),-215.6,-7891.8,6.8,,0,8178.0,58714,"ECO on run tile-20's routed database, 12 threads: repairs as tile-21 (67 upsized, 17 slew buffers, 318 added, 78 resized, 36 Vt swaps); every wire dropped and routed on the incremental global route's guides, 10 passes to 0 markers in 111 min beside other runs; crashed (signal 11) in check_supplies after its save; the checks in a new session (flow of 499b61c) pass; extracted: setup -215.6 ps at SS, FF -18.7 ps, 108 slew misses up to 954 ps, from changed nets routed around the tile's middle (column[1224] 55.8 fF against 15.0); runs/tile_22.rst"
+tile-23,tile,1737518 (tile flow of 5b01460),ECO,-16.3,-55.9,6.0,0,0,8178.0,58714,"ECO on run tile-20's routed database, 12 threads: the same repairs, saved without wires, then a full global route in a new session (no overflow, 440,294 um) and detailed routing in 30 passes to 0 markers in 2 h 13 min, peak 18.3 GB, no antenna violation; extracted: setup -16.3 ps at SS (in_valid into the scalar clock gate), +141.9 ps at FF, hold +25.3 ps at SS and +6.0 ps at FF, 86 slew misses up to 384 ps (column buffer gate inputs); clock 223.1 ps mean, 64.0 ps skew; runs/tile_22.rst"
