@@ -110,3 +110,4 @@ engine-36,engine,aab1f8f (a 32-bit copy of cfg_scale beside each tile) with the 
 engine-36,engine,aab1f8f (a 32-bit copy of cfg_scale beside each tile) with the flow of 60cbeda; run tile-20's LEF and final views (copied to build/tile20_views),global route,-97.6,-2087.6,-27.0,1974,,,,"overflow 1974 (M3 1130, M5 492, M6 309); 2 runs moved out of the tiles, none left; hold -2.2 ps at SS and -27.0 ps at FF (TNS -1.80 ns); FF setup +46.0 ps; no cfg_scale path among the worst; worst: head_kind[2] into group_addr (-97.6 ps), the reset copy g_logic[8] into the preload gates (-88.8 ps), head_key into write_kv_we (-74.7 ps), the dV1 memory's read data into entry_data (-69.2 ps); not routed in detail; runs/engine_34.rst"
 tile-22,tile,1737518 (tile flow of 36db84e),ECO (checks in a new session),-215.6,-7891.8,6.8,,0,8178.0,58714,"ECO on run tile-20's routed database, 12 threads: repairs as tile-21 (67 upsized, 17 slew buffers, 318 added, 78 resized, 36 Vt swaps); every wire dropped and routed on the incremental global route's guides, 10 passes to 0 markers in 111 min beside other runs; crashed (signal 11) in check_supplies after its save; the checks in a new session (flow of 499b61c) pass; extracted: setup -215.6 ps at SS, FF -18.7 ps, 108 slew misses up to 954 ps, from changed nets routed around the tile's middle (column[1224] 55.8 fF against 15.0); runs/tile_22.rst"
 tile-23,tile,1737518 (tile flow of 5b01460),ECO,-16.3,-55.9,6.0,0,0,8178.0,58714,"ECO on run tile-20's routed database, 12 threads: the same repairs, saved without wires, then a full global route in a new session (no overflow, 440,294 um) and detailed routing in 30 passes to 0 markers in 2 h 13 min, peak 18.3 GB, no antenna violation; extracted: setup -16.3 ps at SS (in_valid into the scalar clock gate), +141.9 ps at FF, hold +25.3 ps at SS and +6.0 ps at FF, 86 slew misses up to 384 ps (column buffer gate inputs); clock 223.1 ps mean, 64.0 ps skew; runs/tile_22.rst"
+tile-23,tile,1737518 (tile flow of 5b01460),sign-off (whole run),-22.8,-69.0,,,0,8178,,"signoff run signoff/tile.toml --record -j 8 at commit 832461c, 17 min: SIGNOFF OPEN, 24 checks pass (drc on 36 of 140 windows, lvs, routing, gatesim 24/24, clocks, ir, power among them); slack open (setup -22.8 ps at SS, in_valid into the scalar clock gate's enable, 7 endpoints; hold met at every corner); electrical open (slew over 320 ps at 58 pins at SS, 54 at TT, 81 at FF, worst 383.9 ps); runs/excerpts/tile_23_signoff.txt"

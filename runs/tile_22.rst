@@ -86,3 +86,17 @@ select gates, up to 384 ps). The repairs were judged on run tile-20's
 wires, and routing every net again from scratch moved the parasitics of
 the nets that the repairs had not touched; a second round of repairs on
 tile-23's own extraction is the next step.
+
+Sign-off of run tile-23
+-----------------------
+
+``make tile-final tile-views`` finished the ECO database (60,231 cells,
+151,451 fillers, 101.5 MB GDS) and wrote its LEF and views, one corner a
+session. ``signoff run signoff/tile.toml --record -j 8`` at commit 832461c
+(17 minutes; ``runs/excerpts/tile_23_signoff.txt``) says SIGNOFF OPEN:
+24 checks pass, among them routing, drc (36 of 140 windows), lvs,
+gatesim, clocks and ir. Slack is open on setup at SS alone, -22.8 ps at 7
+endpoints (``in_valid`` into the scalar clock gate's enable), with hold
+met at every corner. Electrical is open on slew: 58 pins over 320 ps at
+SS, 54 at TT and 81 at FF, worst 383.9 ps at the column buffer's select
+gate inputs.

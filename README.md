@@ -12,8 +12,8 @@ register block.
 ![Engine after placement, run engine-20 (`make engine-picture`): cell density over the tiles (large
 blocks), the 25 memories and the feeder spine](doc/engine_placed.png)
 
-![Tile routed, run tile-20 (`make TILE_FINAL_FROM=route tile-picture`, from the final database before any ECO): cell
-density over the 138 x 92 um tile](doc/tile_final.png)
+![Tile after its ECO, run tile-23 (`make tile-picture`, from the final database): cell density over the
+138 x 92 um tile](doc/tile_final.png)
 
 ## Status
 
@@ -33,19 +33,23 @@ abstract in the floorplan and tile views from its clock stage
 (`runs/engine_14.rst`); run engine-20 is the first on the routed tile's
 abstract and views, and has the L/D memory in the south band between
 columns 1 and 2 (commit 3341a3b, `runs/engine_20.rst`). No level is signed
-off: the routed tile of run tile-20 (the tile built again on this
-machine, `runs/tile_20.rst`) has its GDS, views and a whole sign-off
+off: the routed tile of run tile-23 (run tile-20's tile after its ECO,
+`runs/tile_22.rst`) has its GDS, views and a whole sign-off
 verdict with slack and electrical open; the engine of commit 049585b
 (run engine-30) is routed to 16 router markers and finished, with verdicts
 of 16 sign-off checks and size, slack, electrical and clocks open (see
 Open), and its views are written; sign-off's routing and lvs checks
 fail on its shorts, and drc has no verdict on any engine. The tile's ECO
-stage on run tile-20 (run tile-21, `runs/tile_21.rst`) repaired setup,
-hold and slew on the extracted parasitics and routed every net again to no
-marker, then crashed before its save, so the tile's sign-off figures are
-still tile-20's. Each run's
+(commit 5b01460: repairs on the extracted parasitics, then the tile routed
+again from scratch in a stage of its own) made run tile-23 from run
+tile-20: no router marker, setup -16.3 ps at SS and hold +6.0 ps at FF in
+the flow, and a whole sign-off run with slack (setup -22.8 ps at SS at 7
+endpoints, hold met) and electrical (58 slew pins at SS, worst 384 ps)
+open (`runs/tile_22.rst`). Runs tile-21 and tile-22 are earlier forms of
+that ECO: the first crashed before its save, the second routed the
+changed nets around the tile's middle (-215.6 ps). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of 36db84e (19.1 minutes); later commits change
+last changed it. CI passed on a clean clone of aab1f8f (20.3 minutes); later commits change
 records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
@@ -71,6 +75,13 @@ edges) and finished (665.6 MB GDS): -172.0 ps setup at SS and -30.5 ps hold
 at FF on extracted parasitics, with its sign-off verdicts under Open
 (`runs/engine_29.rst`). Runs engine-31 to engine-33 are the RTL changes
 that its reports called for (`runs/engine_31.rst`), through global routing.
+Run engine-34 moves the global route's steps out of the tiles, where
+engine-30's shorts lay (commit 60cbeda, not yet routed in detail), and run
+engine-35 lays out the result arbiter's late `res_ready` select (commit
+6d865a5): -103.5 ps (TNS -2.57 ns, engine-33 -20.22 ns), hold -22.3 ps at
+FF and overflow 2,606 on global-route parasitics (`runs/engine_34.rst`).
+Commit aab1f8f gives each tile a copy of the scale register, the worst
+path of engine-35; run engine-36 lays it out.
 
 **RTL freeze: commit 97e789c.** Later RTL changes need a reason from a
 report, a review or a failing test. Eleven changes since. Commit fde0dce
@@ -124,7 +135,7 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Compute clock at SS with 5% OCV, 27 ps uncertainty, engine placed | 909 ps, within about -45 ps | +11.4 ps worst setup slack, TNS 0, hold +20.3 ps, placement parasitics and ideal clocks (run engine-11 at fde0dce: -0.0 ps) | run engine-9 (RTL 97e789c) |
-| Same, engine after its clock tree and routing | 909 ps | engine-30 (RTL 049585b) routed: -172.0 ps setup at SS (240 endpoints, 9.03 ns) and -30.5 ps hold at FF (850 endpoints) in sign-off, extracted, 16 router markers, no ECO; engine-33 (b454740) -119.1 ps (TNS -20.2 ns) and -37.7 ps on global-route parasitics; engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-33 (`runs/engine_29.rst`, `runs/engine_31.rst`, `runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
+| Same, engine after its clock tree and routing | 909 ps | engine-30 (RTL 049585b) routed: -172.0 ps setup at SS (240 endpoints, 9.03 ns) and -30.5 ps hold at FF (850 endpoints) in sign-off, extracted, 16 router markers, no ECO; engine-33 (b454740) -119.1 ps (TNS -20.2 ns) and -37.7 ps on global-route parasitics; engine-35 (6d865a5) after the tree -4.2 ps, on global-route parasitics -103.5 ps (TNS -2.57 ns) and -22.3 ps; engine-10 routed: -525.1 ps setup (TNS -103.0 ns) at SS, -201.2 ps hold at FF in the flow, extracted, 163,709 router markers; flat with the tiles -384.4 ps setup and -187.8 ps hold; engine-11 after the tree -309.5 ps (TNS -23.9 ns) and hold +8.1 ps, on global-route parasitics -399.4 ps and -40.9 ps; engine-12 after the tree -85.9 ps (TNS -1.85 ns) and hold -3.9 ps, on global-route parasitics -255.8 ps (TNS -28.6 ns) and -37.6 ps before its hold repair; engine-14 (4030066) after the tree -43.0 ps (TNS -0.51 ns), on global-route parasitics -246.1 ps (TNS -14.3 ns) and -63.5 ps; engine-15 (loader core in the spine, west scalar registers half way) after the tree -47.1 ps (TNS -0.22 ns) and hold +0.7 ps, on global-route parasitics -179.3 ps (TNS -9.3 ns) and -25.8 ps; engine-18 (d5145fd, a stage ahead of each reset copy) after the tree -30.7 ps (TNS -0.18 ns) and hold +5.2 ps, on global-route parasitics -187.6 ps (TNS -19.8 ns) and -31.8 ps; engines 14 to 18 on interim tile views; engine-20 (L/D memory in the south band, routed tile's abstract and views) after the tree -37.5 ps (TNS -0.24 ns) and hold +5.3 ps, on global-route parasitics -189.6 ps (TNS -8.94 ns) and -32.4 ps, the worst losing 104 to 165 ps each to register-tree skew; engine-21 (clock wires estimated on M4, 150 um trunk step, a buffer per tile column) after the tree -26.8 ps (TNS -0.14 ns) and hold +4.7 ps, on global-route parasitics -147.8 ps (TNS -6.71 ns) and -11.4 ps; engine-22 (clock wires on M5 to M7) -148.6 ps (TNS -8.69 ns) and -19.9 ps; engine-23 (the same flow again on the tile's early abstract and tile-16's clock-stage views) after the tree -54.8 ps, on global-route parasitics -215.6 ps (TNS -9.99 ns) and -18.8 ps; engine-25 (tiles 2 and 3's scalar registers and tile 0's preload registers half way toward their memories, with the gates in front of them) after the tree -54.8 ps, on global-route parasitics -160.6 ps (TNS -14.4 ns) and -38.9 ps | runs engine-10 to engine-35 (`runs/engine_34.rst`, `runs/engine_29.rst`, `runs/engine_31.rst`, `runs/engine_routing.rst`, `runs/engine_clock.rst`, `runs/engine_12.rst`, `runs/engine_14.rst`, `runs/engine_17.rst`, `runs/engine_20.rst`) |
 | Same, tile | 909 ps | -100.5 ps worst setup slack in sign-off (-88.7 ps, TNS -4.75 ns, in the flow), hold -7.9 ps at FF, extracted parasitics (run tile-6, routed); tile-11 (ports of 1737518) after its tree -31.6 ps (TNS -1.07 ns) on global-route parasitics, routed clean: -181.1 ps (TNS -5.03 ns) at SS and hold +13.7 ps at FF in the flow, extracted parasitics, before any ECO; the same -181.1 ps at SS (-79.8 ps TT, -22.0 ps FF) and hold +9.0 ps in its whole sign-off run; run tile-13 (commit 024e7e2's clock stage) routed clean: -79.8 ps (TNS -2.12 ns) at SS, +129.3 ps at FF, hold +13.3 ps at FF in the flow, extracted parasitics, before any ECO; its sign-off run did not finish and its database is lost; the routing stage's global route reads -52.0 ps for tile-13's clock stage and -10.0 ps (TNS -0.02 ns, hold +0.2 ps at FF) for run tile-16's (hold margin 10 ps, the flow's setting since); tile-16 routed clean: -31.6 ps (TNS -0.55 ns) at SS, +157.1 ps at FF, hold -19.6 ps at FF in the flow, extracted, before any ECO; its whole sign-off run reads -31.6 ps at SS (met at TT and FF) and hold -14.6 ps at FF | runs tile-6, tile-11, tile-13 and tile-16 |
 | Throughput, 8 x lanes products per cycle | 128 | 128 (steps of exactly 5,120 cycles) | bench `+test=workload` |
 | Testbench runs | all pass | 16 of 16 bench items at 049585b (bench of f97ede6, with the tests `pass_end` and `power_up_capture`); before, at 97e789c and 3fa1ee3 | `signoff run signoff/engine.toml`, bench check |
@@ -141,11 +152,11 @@ Bench, coverage, mutant, four-state and tile-latency runs pass on each.
 | Top cells (size check) | 60,000 logic cells | 70,860 | size check on the synthesis of commit 97e789c; open |
 | Tile clock tree (the plan's budget, DR-15) | 200 ps inside the tile | 240.8 ps mean insertion, 83.0 ps skew, extracted parasitics (run tile-6, routed); tile-11 257.2 ps and 55.7 ps after its clock stage, global-route parasitics, and 246.9 ps and 75.7 ps routed, extracted; trials of the tree alone reach 215.5 ps and 49.0 ps (`runs/tile_clock_study.rst`); run tile-13 (ICGx2 gates, BUFx16f tree, the flow's setting since) 228.6 ps and 56.4 ps after its clock stage, with -14.7 ps setup on global-route parasitics (tile-11 -31.6 ps), and 219.6 ps and 58.4 ps routed, extracted; run tile-16 routed, extracted: 217.0 ps and 55.9 ps | runs tile-6, tile-11, tile-13 and tile-16 |
 | Flat insertion delay and skew, top and tiles | 600 ps, 100 ps | 898.6 ps and 320.7 ps at SS (top registers 578.0 to 898.6 ps, tile flops 620.0 to 733.5 ps); 717.5 ps and 314.3 ps at FF | `make flat-timing` on run engine-10 with tile-6 (`runs/engine_routing.rst`); open |
-| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068; engine-29 1,777; engine-30 1,732; engine-31 1,921; engine-33 2,248 | runs engine-10 to engine-33; open |
+| Engine global routing overflow | 0 | engine-10 39,592; engine-11 6,072 after its tree with M7 at full capacity (35,225 with every layer cut by 0.25); engine-12 8,207; engine-14 9,992; engine-15 407; engine-18 540; engine-20 382; engine-21 881; engine-22 938; engine-23 1,141; engine-25 1,068; engine-29 1,777; engine-30 1,732; engine-31 1,921; engine-33 2,248; engine-35 2,606 | runs engine-10 to engine-35; open |
 | Static IR drop, tile share | 1% | 0.43% VDD, 0.57% VSS (estimate at TT, activity 0.2, no clock tree) | `make tile-ir` on the tile of run tile-3 |
 | Static IR drop, top share | 2% | VSS 2.54% (17.8 mV), VDD within its limit, static, at the simulated workload's power (390.3 mW); run engine-10 2.16%; open | ir check on run engine-30 |
-| Routing, DRC, LVS, hold after routing | clean | tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing and LVS checks failing on 5 shorts to the supplies at tile edges, DRC not run; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
-| Full sign-off, tile | SIGNOFF PASS | run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | run tile-11, `signoff run signoff/tile.toml --record` at commit 22e21f8 (`runs/excerpts/tile_11_signoff.txt`) |
+| Routing, DRC, LVS, hold after routing | clean | tile-23 (after the ECO): no router markers, no antenna violations, routing, DRC (36 of 140 windows) and LVS pass in its whole sign-off run, hold met at every corner; tile-20: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold -13.0 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-16: no router markers, no antenna violations, routing, DRC (36 of 140 windows, and two more draws of 36 with `--seed 2` and `3`) and LVS pass in its whole sign-off run, hold -14.6 ps at FF (`scan_in[0]` into `reset_n_registered`, 2 endpoints); tile-11: no router markers, no antenna violations, routing, DRC and LVS pass in its whole sign-off run, hold +9.0 ps at FF; tile-6: 51 router markers (11 shorts), 6 LVS shorts, DRC deck clean on the 36 of 140 windows it drew, hold -7.9 ps at FF; engine-30: 16 router markers (M6 shorts at tile edges) after 58 passes, no antenna violations, hold -30.5 ps at FF in sign-off, routing and LVS checks failing on 5 shorts to the supplies at tile edges, DRC not run; engine-10: 163,709 router markers after detailed routing bounded to one pass; sign-off's routing and LVS checks did not end (see Open), and its DRC check could not run (the process grew to 42.7 GB on the DRC windows and was killed for memory); hold -187.8 ps at FF | run tile-6, full `signoff run signoff/tile.toml`; run engine-10 |
+| Full sign-off, tile | SIGNOFF PASS | run tile-23 (run tile-20 after the ECO of 5b01460, at commit 832461c): SIGNOFF OPEN, 24 checks pass; slack (setup -22.8 ps at SS at 7 endpoints, hold met) and electrical (58 slew pins over 320 ps at SS, 81 at FF, worst 383.9 ps) open on `signoff/pending` (`runs/excerpts/tile_23_signoff.txt`). Before it, run tile-20 (routed, before any ECO, at commit 5b2069f): SIGNOFF OPEN, 24 checks pass; slack (setup -34.7 ps at SS at 50 endpoints, hold -13.0 ps at FF at 2) and electrical (61 slew pins over 320 ps at SS, worst 476.4 ps) open on `signoff/pending` (`runs/excerpts/tile_20_signoff.txt`). Before it, run tile-16 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-11's clocks matched nothing (the row is removed since, and clocks pass); 23 checks pass; slack (setup -31.6 ps at SS at 44 endpoints, hold -14.6 ps at FF at 2) and electrical (79 slew pins over 320 ps at SS, worst 466.3 ps) are open on `signoff/pending` (`runs/excerpts/tile_16_signoff.txt`, `signoff run signoff/tile.toml --record` at commit 27484ed on the build of 3b29f5f's flow). Before it, run tile-11 (routed, before any ECO): SIGNOFF FAIL, only because the pending row for run tile-6's router markers matched nothing (the row is removed since); 22 checks pass, among them drc, lvs, routing's items, gatesim, mutants, bench, coverage, equiv, power and ir; slack (-181.1 ps setup at SS), clocks (port-register skew 47.4 ps against 45.5 ps, clock slew 98.7 ps against 60 ps at TT, both at `select_row_half`) and electrical (226 slew misses at SS) are open on `signoff/pending` | runs tile-23, tile-20, tile-16 and tile-11, `signoff run signoff/tile.toml --record` (`runs/excerpts/tile_23_signoff.txt`, `runs/excerpts/tile_11_signoff.txt`) |
 | Full sign-off, engine | SIGNOFF PASS | no full run ends on this machine (two were killed for memory in their DRC windows); one `--only` run of 16 checks on run engine-30 (RTL 049585b): structure, equiv, gatesim, rtl, crossings, placement, parasitics and corners pass, size, slack, electrical and clocks open (clock slew 104.7 ps at 7 pins), macros, sdc, constrained and exceptions pass; further `--only` runs on it: grid, power, bench and goals pass, ir and levels open, routing and lvs fail on 5 shorts to the supplies at tile edges, drc not run; in `--only` runs on run engine-10: 19 checks pass (lock, design, bench, coverage, equiv, gatesim, rtl, mutants, placement, power, grid, parasitics, corners, constrained, exceptions, sdc, goals, and structure and crossings once their entries were added); size and slack are open; electrical, ir, clocks, macros (the tile LEF in the layout is the early one) and levels (the tile's run says OPEN) fail; drc could not run; routing and lvs have no verdict | runs engine-30 (`runs/engine_29.rst`) and engine-10 (`runs/engine_signoff.rst`); open |
 
 Memory timing and power rest on the fakeram macros' typical-only Liberty and
@@ -352,7 +363,18 @@ are estimates.
   306 to 353 ps. The tile's tree (the plan's budget is 200 ps; trials
   reach 215.5 ps mean with ICGx2 gates and a BUFx16f tree,
   `runs/tile_clock_study.rst`) and a faster trunk both have to give.
-- The tile's timing and slew. Run tile-20, the same flow built again on
+- The tile's timing and slew. Run tile-23, the ECO of commit 5b01460 on
+  run tile-20's routed tile (repairs on the extracted parasitics, then
+  every net routed again from scratch: 30 passes to no marker), reads in
+  its whole sign-off run setup -22.8 ps at SS (`in_valid` into the scalar
+  clock gate's enable; 7 endpoints, 69 ps in all), hold met at every
+  corner, and slew over 320 ps at 58 pins at SS, 54 at TT and 81 at FF
+  (worst 384 ps at FF, the column buffer's select gate inputs); the
+  repairs were judged on tile-20's wires, and the new routing moved them
+  (`runs/tile_22.rst`). A second repair round on tile-23's own extraction
+  has not run. The global route's engine-side counterpart, moving steps out
+  of the tiles (commit 60cbeda), has not been routed in detail either.
+  Run tile-20, the same flow built again on
   this machine, routed clean in ten passes and 103 minutes; its whole
   sign-off run reads setup -34.7 ps at SS (50 endpoints), hold -13.0 ps at
   FF at the same `scan_in[0]` path and 61 slew pins over 320 ps at SS
