@@ -495,7 +495,7 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 | `make engine` | Engine flow to GDS (stages through placement read the tile's early views from its placed database) |
 | `make signoff` | Both levels to GDS, the `signoff` command on each, then every check of the project's own (`own-checks`) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
-| `make tile-eco` | ECO round on the routed tile; `tile-final`, the tile's flat timing and its stage-slack table read its database |
+| `make tile-eco` | ECO round on the routed tile, in three stages (`tile-eco-repair`, `tile-eco-route`, `tile-eco`); `tile-final`, the tile's flat timing and its stage-slack table read its database |
 | `make engine-views` | The engine's LEF and Liberty a corner to a session, from its finished database and the SPEF its final stage writes |
 | `make flat-timing` | Flat timing of the finished engine with the routed tile at SS and FF, with insertion delay and skew across top and tiles |
 | `make model` | Murphi models of the semaphore and staging order (outside CI) |
