@@ -49,7 +49,7 @@ open (`runs/tile_22.rst`). Runs tile-21 and tile-22 are earlier forms of
 that ECO: the first crashed before its save, the second routed the
 changed nets around the tile's middle (-215.6 ps). Each run's
 commit is in `runs/runs.csv`; this page's figures stand at the commit that
-last changed it. CI passed on a clean clone of aab1f8f (20.3 minutes); later commits change
+last changed it. CI passed on a clean clone of 7b539a6 (18.5 minutes); later commits change
 records and this page only. The machine that held the routed run
 tile-13 was replaced with its build folder; runs tile-15 to tile-19 and
 engine-23 were built again from the committed flow (synthesis to placement
